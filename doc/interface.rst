@@ -220,7 +220,7 @@ Ring registers
    * - 10:5
      - ``max_lead``
      - 48
-     - most lines a micro-op may be placed ahead of the active line; values below 8 act as 8, above 56 as 56
+     - most lines a micro-op may be placed ahead of the active line; values below 8 act as 8, above 56 as 56, and below ``min_slack`` + 5 as ``min_slack`` + 5
    * - 15:11
      - (reserved)
      - 0

@@ -137,7 +137,7 @@ Select registers its choice at the end of SEL (cycle ``t``). In PRT (``t + 1``) 
      - in PRT: lane ``k``'s selection lost a bank port. The entry goes back to waiting. A selection that did not lose leaves the window at the end of PRT (a pre-read pass moves the entry to pre-read done).
    * - ``wb1_valid[5:0]``, ``wb1_index[6][5:0]``
      - ``u_rr`` to ``u_iw``
-     - the writeback stage-1 register (the writeback of the previous cycle); sets scoreboard bits and wakes sources at the end of this cycle
+     - the writeback stage-1 register (the writeback of the previous cycle). It wakes matching bank sources in this cycle, so such an entry can be selected in this cycle (the bank is written at the end of it, before PRT samples the address), and it sets the scoreboard bits at the end of the cycle
 
 A bank source is ready when its scoreboard bit is set. A source hinted bypass is taken as ready, and ``u_rr`` checks it at XBR. A pre-read pass starts only when both sources are ready, and a lane has at most one pre-read outstanding.
 
