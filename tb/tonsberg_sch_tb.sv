@@ -1,0 +1,2087 @@
+`timescale 1ns/1ps
+
+module tonsberg_sch_tb;
+
+  // SIZES
+  localparam int LANES = 6;
+  localparam int SLOTS = 4;
+  localparam int ROBS = 128;
+  localparam int BANK = 64;
+  localparam int TAGS = 384;
+  localparam int AREGS = 32;
+  localparam int RING_BITS = 112;
+  localparam int HISTORY = 4096;
+  localparam int PROGRAM_WORDS = 4096;
+  localparam int LANE_QUEUE = 64;
+  localparam int RETIRE_WIDTH = 8;
+  localparam int WATCHDOG_CYCLES = 2000;
+  localparam int CYCLE_LIMIT = 60000;
+  localparam int MAX_REPORTS = 20;
+
+  // ENTRY STATES
+  localparam int FREE = 0;
+  localparam int OFFERED = 1;
+  localparam int ACCEPTED = 2;
+  localparam int ISSUED = 3;
+  localparam int DONE = 4;
+  localparam int DISCARDED = 5;
+
+  // TRAFFIC MIXES
+  localparam int MIX_RANDOM = 0;
+  localparam int MIX_WORKLOAD = 1;
+  localparam int MIX_CHAIN = 2;
+  localparam int MIX_FILE = 3;
+  localparam int MIX_PROBE = 4;
+
+  // PROGRAM RECORDS
+  // Positions and kinds are shared with model/tonsberg_model.py.
+  localparam int KIND_END = 0;
+  localparam int KIND_LOAD = 1;
+  localparam int KIND_UOP = 2;
+  localparam int KIND_IDLE = 3;
+  localparam int KIND_DRAIN = 4;
+  localparam int KIND_CHECK = 5;
+  localparam int KIND_MARK = 6;
+  localparam int CHECK_NO_REPLAY = 1;
+  localparam int MARK_WINDOW_START = 1;
+  localparam int MARK_WINDOW_END = 2;
+
+  localparam logic [15:0] CONFIG_RESET = 16'h0607;   // pred_enable 1, min_slack 3, max_lead 48
+
+  // DUT PORTS
+  logic         clk;
+  logic         rst_n;
+  logic [3:0]   disp_valid;
+  logic         disp_ready;
+  logic [27:0]  disp_rob;
+  logic [19:0]  disp_src_a_arch;
+  logic [35:0]  disp_src_a_tag;
+  logic [3:0]   disp_src_a_used;
+  logic [19:0]  disp_src_b_arch;
+  logic [35:0]  disp_src_b_tag;
+  logic [3:0]   disp_src_b_used;
+  logic [19:0]  disp_dst_arch;
+  logic [35:0]  disp_dst_tag;
+  logic [3:0]   disp_dst_used;
+  logic [11:0]  disp_lane;
+  logic [15:0]  disp_latency;
+  logic [35:0]  disp_pc_hash;
+  logic [5:0]   iss_valid;
+  logic [41:0]  iss_rob;
+  logic [383:0] opd_a;
+  logic [383:0] opd_b;
+  logic [5:0]   wb_valid;
+  logic [35:0]  wb_index;
+  logic [383:0] wb_data;
+  logic         flush_valid;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in;
+  logic         ring_out;
+  logic         ring_shift;
+  logic         ring_capture;
+  logic         ring_update;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  tonsberg_sch dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .disp_valid      (disp_valid),
+    .disp_ready      (disp_ready),
+    .disp_rob        (disp_rob),
+    .disp_src_a_arch (disp_src_a_arch),
+    .disp_src_a_tag  (disp_src_a_tag),
+    .disp_src_a_used (disp_src_a_used),
+    .disp_src_b_arch (disp_src_b_arch),
+    .disp_src_b_tag  (disp_src_b_tag),
+    .disp_src_b_used (disp_src_b_used),
+    .disp_dst_arch   (disp_dst_arch),
+    .disp_dst_tag    (disp_dst_tag),
+    .disp_dst_used   (disp_dst_used),
+    .disp_lane       (disp_lane),
+    .disp_latency    (disp_latency),
+    .disp_pc_hash    (disp_pc_hash),
+    .iss_valid       (iss_valid),
+    .iss_rob         (iss_rob),
+    .opd_a           (opd_a),
+    .opd_b           (opd_b),
+    .wb_valid        (wb_valid),
+    .wb_index        (wb_index),
+    .wb_data         (wb_data),
+    .flush_valid     (flush_valid),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .ring_shift      (ring_shift),
+    .ring_capture    (ring_capture),
+    .ring_update     (ring_update),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // RESULT FUNCTION
+  // Same arithmetic as lane_result() in model/tonsberg_model.py.
+  function automatic logic [63:0] lane_result(input int unsigned seq, input logic [63:0] a, input logic [63:0] b);
+    logic [63:0] x;
+    x = a + (64'(seq) + 64'd1) * 64'h9E3779B97F4A7C15;
+    x = {x[40:0], x[63:41]};
+    x = x ^ (b * 64'hBF58476D1CE4E5B9);
+    x = x ^ (x >> 31);
+    return x;
+  endfunction
+
+  function automatic int bank_of(input int tag);
+    return tag / BANK;
+  endfunction
+
+  function automatic logic [15:0] config_word(input bit pred, input int slack, input int lead, input int reserved);
+    logic [15:0] word;
+    word = '0;
+    word[0] = pred;
+    word[4:1] = slack[3:0];
+    word[10:5] = lead[5:0];
+    word[15:11] = reserved[4:0];
+    return word;
+  endfunction
+
+  function automatic logic [63:0] random64();
+    return {$urandom, $urandom};
+  endfunction
+
+  // RUN CONTROL
+  string test_name;
+  int unsigned seed;
+  real period_ns;
+  real ring_period_ns;
+  real ring_phase_ns;
+  int errors;
+  int reports;
+  bit run_finished;
+  bit trace;
+
+  task automatic fail(input string message);
+    errors++;
+    if (reports < MAX_REPORTS) begin
+      reports++;
+      $display("BENCH FAIL %s", message);
+      $error("%s", message);
+    end
+  endtask
+
+  function automatic int unsigned name_hash(input string name);
+    int unsigned hash;
+    hash = 32'h811C9DC5;
+    for (int i = 0; i < name.len(); i++) begin
+      hash = (hash ^ name[i]) * 32'h01000193;
+    end
+    return hash;
+  endfunction
+
+  // CLOCKS
+  initial begin : core_clock
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.25;
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock runs a little off 20 ns, so its phase against clk sweeps during the run.
+  initial begin : ring_clock
+    string name;
+    int unsigned ring_seed;
+    ring_clk = 1'b0;
+    if (!$value$plusargs("test=%s", name)) begin
+      name = "workload";
+    end
+    ring_seed = name_hash(name) ^ 32'h5A5A0001;
+    void'($urandom(ring_seed));
+    ring_period_ns = 20.0 + real'($urandom_range(40, 1)) / 1000.0;
+    ring_phase_ns = real'($urandom_range(19000, 100)) / 1000.0 + 0.0003;
+    #(ring_phase_ns);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // BENCH STATE
+  // Cycle k is the one that ends at the (k+1)-th rising edge of clk.
+  int cycle;
+
+  // reorder entries, indexed by reorder index
+  int          entry_state [ROBS];
+  int unsigned entry_seq [ROBS];
+  int          entry_lane [ROBS];
+  int          entry_latency [ROBS];
+  int          entry_delay [ROBS];
+  int          entry_src_a_tag [ROBS];
+  int          entry_src_b_tag [ROBS];
+  bit          entry_src_a_used [ROBS];
+  bit          entry_src_b_used [ROBS];
+  int          entry_dst_tag [ROBS];
+  int          entry_dst_arch [ROBS];
+  bit          entry_dst_used [ROBS];
+  int          entry_prev_tag [ROBS];
+  bit          entry_has_expect [ROBS];
+  logic [63:0] entry_expect_a [ROBS];
+  logic [63:0] entry_expect_b [ROBS];
+  int          entry_accept_cycle [ROBS];
+  int          entry_issue_cycle [ROBS];
+  int          entry_discard_cycle [ROBS];
+  int          entry_wb_cycle [ROBS];
+  bit          entry_chain [ROBS];
+
+  // physical registers
+  logic [63:0] reg_value [TAGS];
+  bit          reg_written [TAGS];     // written back since given to its current producer
+  int          reg_wb_cycle [TAGS];
+  bit          reg_free [TAGS];
+
+  // free lists, one FIFO per bank
+  int free_list [LANES][BANK];
+  int free_head [LANES];
+  int free_count [LANES];
+
+  // rename maps
+  int spec_map [AREGS];
+  int retired_map [AREGS];
+  int unsigned seq_next;
+  int unsigned seq_retire;
+  int waiting_issue;
+
+  // group on the dispatch pins
+  bit          group_pending;
+  bit          group_stale;
+  int          group_stale_cycle;
+  int          group_count;
+  int unsigned group_seq;
+  logic [3:0]  group_valid;
+  logic [27:0] group_rob;
+  logic [19:0] group_src_a_arch;
+  logic [35:0] group_src_a_tag;
+  logic [3:0]  group_src_a_used;
+  logic [19:0] group_src_b_arch;
+  logic [35:0] group_src_b_tag;
+  logic [3:0]  group_src_b_used;
+  logic [19:0] group_dst_arch;
+  logic [35:0] group_dst_tag;
+  logic [3:0]  group_dst_used;
+  logic [11:0] group_lane;
+  logic [15:0] group_latency;
+  logic [35:0] group_pc_hash;
+
+  // lanes: pending results and register loads
+  bit          result_valid [LANES][LANE_QUEUE];
+  int          result_ready [LANES][LANE_QUEUE];
+  int          result_rob [LANES][LANE_QUEUE];
+  int unsigned result_seq [LANES][LANE_QUEUE];
+  int          result_tag [LANES][LANE_QUEUE];
+  logic [63:0] result_data [LANES][LANE_QUEUE];
+  int          load_tag [LANES][BANK];
+  logic [63:0] load_data [LANES][BANK];
+  int          load_head [LANES];
+  int          load_count [LANES];
+  int          loads_outstanding;
+
+  // writeback kinds
+  localparam int WB_NONE = 0;
+  localparam int WB_RESULT = 1;
+  localparam int WB_LOAD = 2;
+  localparam int WB_OTHER = 3;
+
+  // inputs driven in the current cycle
+  bit          drive_rst_n;
+  bit          drive_flush;
+  logic [5:0]  drive_wb_valid;
+  logic [35:0] drive_wb_index;
+  logic [383:0] drive_wb_data;
+  int          drive_wb_kind [LANES];
+
+  // resets and flushes seen at the pins
+  bit armed;
+  bit previous_in_reset;
+  bit previous_flush;
+  int reset_end_cycle;
+  int ready_rise_cycle;
+  int reset_hold;
+  int reset_request;
+  bit reset_garbage;
+  bit reload_after_reset;
+  int resets;
+  int dispatch_at_first_ready;
+  int reloads_after_reset;
+
+  // counts since the last core reset, as the ring counters should hold them
+  int count_accepted_kept;
+  int count_accepted_all;
+  int count_issued;
+  int count_stall;
+  int history_accepted_kept [HISTORY];
+  int history_accepted_all [HISTORY];
+  int history_issued [HISTORY];
+  int history_stall [HISTORY];
+
+  // totals for the report
+  int total_accepted;
+  int total_issued_ops;
+  int total_retired;
+  int total_discarded_issues;
+  int total_delayed_results;
+  int total_spurious_loads;
+  int last_issue_cycle;
+
+  // traffic control, set by the sequencer
+  bit gen_enable;
+  int mix;
+  int idle_percent;
+  int late_percent;
+  int late_max;
+  int spurious_percent;
+  int next_hot;
+  int loop_position;
+  int idle_until;
+
+  // flush policy
+  bit flush_mode;
+  int flush_per_mille;
+  int flush_hold;
+  int flush_gap;
+  int flush_wait_head;
+  int flushes;
+  int flush_with_transfer;
+  int flush_with_writeback;
+  int flush_on_head_writeback;
+  int flush_multi_cycle;
+  int flush_close_pair;
+
+  // latency and burst measurements
+  int latency_from;
+  int latency_min;
+  int latency_samples;
+  int latency_max;
+  int probe_left;
+  int chain_left;
+  int chain_first_offer;
+  int chain_last_accept;
+
+  // program from a file
+  logic [255:0] program_words [PROGRAM_WORDS];
+  int  program_counter;
+  bit  file_done;
+  int  check_request;
+  bit  check_done;
+  int  window_start_cycle;
+  int  window_start_accepted;
+  int  window_end_cycle;
+  int  window_end_accepted;
+  int  file_tag_waits;
+
+  // expected ring contents
+  logic [15:0] expected_config;
+  bit          config_known;
+
+  // FREE LISTS
+  task automatic free_tag(input int tag);
+    if (tag < 0) begin
+      return;
+    end
+    if (reg_free[tag]) begin
+      fail($sformatf("bench: tag %0d freed twice", tag));
+      return;
+    end
+    reg_free[tag] = 1'b1;
+    if (mix != MIX_FILE) begin
+      int bank;
+      bank = bank_of(tag);
+      free_list[bank][(free_head[bank] + free_count[bank]) % BANK] = tag;
+      free_count[bank]++;
+    end
+  endtask
+
+  function automatic int take_tag(input int bank);
+    int tag;
+    if (free_count[bank] == 0) begin
+      return -1;
+    end
+    tag = free_list[bank][free_head[bank]];
+    free_head[bank] = (free_head[bank] + 1) % BANK;
+    free_count[bank]--;
+    reg_free[tag] = 1'b0;
+    reg_written[tag] = 1'b0;
+    return tag;
+  endfunction
+
+  function automatic int in_flight();
+    return int'(seq_next - seq_retire);
+  endfunction
+
+  task automatic queue_load(input int tag, input logic [63:0] data);
+    int lane;
+    lane = bank_of(tag);
+    load_tag[lane][(load_head[lane] + load_count[lane]) % BANK] = tag;
+    load_data[lane][(load_head[lane] + load_count[lane]) % BANK] = data;
+    load_count[lane]++;
+    loads_outstanding++;
+  endtask
+
+  // Architectural registers r0..r31 start in tags bank*64 + arch/6, so r0..r5 sit one in each bank.
+  task automatic init_registers();
+    for (int tag = 0; tag < TAGS; tag++) begin
+      reg_free[tag] = 1'b1;
+      reg_written[tag] = 1'b0;
+    end
+    for (int bank = 0; bank < LANES; bank++) begin
+      free_head[bank] = 0;
+      free_count[bank] = 0;
+    end
+    for (int arch = 0; arch < AREGS; arch++) begin
+      int tag;
+      tag = (arch % LANES) * BANK + arch / LANES;
+      reg_free[tag] = 1'b0;
+      spec_map[arch] = tag;
+      retired_map[arch] = tag;
+      queue_load(tag, random64());
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      if (reg_free[tag]) begin
+        reg_free[tag] = 1'b0;
+        free_tag(tag);
+      end
+    end
+  endtask
+
+  // ROLLBACK
+  // Flush and core reset discard every micro-op not yet retired, and rename returns to the
+  // retired map.
+  task automatic rollback(input int n);
+    for (int unsigned s = seq_retire; s != seq_next; s++) begin
+      int r;
+      r = int'(s % ROBS);
+      entry_state[r] = DISCARDED;
+      entry_discard_cycle[r] = n;
+      if (entry_dst_used[r]) begin
+        free_tag(entry_dst_tag[r]);
+      end
+    end
+    seq_retire = seq_next;
+    waiting_issue = 0;
+    for (int arch = 0; arch < AREGS; arch++) begin
+      spec_map[arch] = retired_map[arch];
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int j = 0; j < LANE_QUEUE; j++) begin
+        result_valid[lane][j] = 1'b0;
+      end
+    end
+    if (group_pending) begin
+      group_stale = 1'b1;
+      group_stale_cycle = n;
+    end
+  endtask
+
+  // ISSUE
+  task automatic check_operand(input int k, input int lane, input int r, input string name, input bit used,
+                               input int tag, input logic [63:0] seen, input logic [63:0] model_value,
+                               output logic [63:0] value);
+    value = '0;
+    if (!used) begin
+      return;
+    end
+    value = reg_value[tag];
+    if (!reg_written[tag]) begin
+      fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued before source %s (tag %0d) was written back",
+                     k, lane, r, entry_seq[r], name, tag));
+    end else if (seen !== reg_value[tag]) begin
+      fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: operand %s (tag %0d) expected %h seen %h",
+                     k, lane, r, entry_seq[r], name, tag, reg_value[tag], seen));
+    end
+    if (entry_has_expect[r] && model_value !== reg_value[tag]) begin
+      fail($sformatf("cycle %0d rob %0d seq %0d: model gives %h for operand %s, bench register holds %h",
+                     k, r, entry_seq[r], model_value, name, reg_value[tag]));
+    end
+  endtask
+
+  task automatic take_issue(input int k, input int lane, input int r, input logic [63:0] seen_a,
+                            input logic [63:0] seen_b);
+    logic [63:0] a;
+    logic [63:0] b;
+    logic [63:0] result;
+    int slot;
+    if (entry_state[r] == DISCARDED && entry_discard_cycle[r] == k) begin
+      total_discarded_issues++;
+      return;
+    end
+    if (entry_state[r] != ACCEPTED) begin
+      fail($sformatf("cycle %0d lane %0d: issue of rob %0d seq %0d in state %0d (not accepted, flushed or issued before)",
+                     k, lane, r, entry_seq[r], entry_state[r]));
+      return;
+    end
+    if (entry_lane[r] != lane) begin
+      fail($sformatf("cycle %0d: rob %0d seq %0d issued on lane %0d, dispatched for lane %0d",
+                     k, r, entry_seq[r], lane, entry_lane[r]));
+    end
+    entry_state[r] = ISSUED;
+    entry_issue_cycle[r] = k;
+    if (trace) begin
+      $display("trace %0d: issue lane %0d rob %0d seq %0d (accepted in %0d)", k, lane, r, entry_seq[r], entry_accept_cycle[r]);
+    end
+    waiting_issue--;
+    total_issued_ops++;
+    last_issue_cycle = k;
+    check_operand(k, lane, r, "A", entry_src_a_used[r], entry_src_a_tag[r], seen_a, entry_expect_a[r], a);
+    check_operand(k, lane, r, "B", entry_src_b_used[r], entry_src_b_tag[r], seen_b, entry_expect_b[r], b);
+    if (entry_accept_cycle[r] >= latency_from) begin
+      latency_samples++;
+      if (k - entry_accept_cycle[r] < latency_min) begin
+        latency_min = k - entry_accept_cycle[r];
+      end
+      if (k - entry_accept_cycle[r] > latency_max) begin
+        latency_max = k - entry_accept_cycle[r];
+      end
+    end
+    if (!entry_dst_used[r]) begin
+      entry_state[r] = DONE;
+      return;
+    end
+    result = lane_result(entry_seq[r], a, b);
+    slot = -1;
+    for (int j = 0; j < LANE_QUEUE; j++) begin
+      if (!result_valid[entry_lane[r]][j] && slot < 0) begin
+        slot = j;
+      end
+    end
+    if (slot < 0) begin
+      fail($sformatf("bench: result queue of lane %0d full", entry_lane[r]));
+      return;
+    end
+    result_valid[entry_lane[r]][slot] = 1'b1;
+    result_ready[entry_lane[r]][slot] = k + entry_latency[r] + entry_delay[r];
+    result_rob[entry_lane[r]][slot] = r;
+    result_seq[entry_lane[r]][slot] = entry_seq[r];
+    result_tag[entry_lane[r]][slot] = entry_dst_tag[r];
+    result_data[entry_lane[r]][slot] = result;
+  endtask
+
+  // GROUP BUILDING
+  task automatic clear_group();
+    group_valid = '0;
+    group_rob = '0;
+    group_src_a_arch = '0;
+    group_src_a_tag = '0;
+    group_src_a_used = '0;
+    group_src_b_arch = '0;
+    group_src_b_tag = '0;
+    group_src_b_used = '0;
+    group_dst_arch = '0;
+    group_dst_tag = '0;
+    group_dst_used = '0;
+    group_lane = '0;
+    group_latency = '0;
+    group_pc_hash = '0;
+    group_count = 0;
+    group_seq = seq_next;
+  endtask
+
+  // Places one renamed micro-op in the next slot; the destination tag is already taken.
+  task automatic add_op(input int a_arch, input bit a_used, input int b_arch, input bit b_used,
+                        input int dst_arch, input int dst_tag, input bit dst_used, input int lane,
+                        input int latency, input int delay, input int pc_hash);
+    int slot;
+    int r;
+    slot = group_count;
+    r = int'(seq_next % ROBS);
+    entry_state[r] = OFFERED;
+    entry_seq[r] = seq_next;
+    entry_lane[r] = lane;
+    entry_latency[r] = latency;
+    entry_delay[r] = delay;
+    entry_src_a_used[r] = a_used;
+    entry_src_a_tag[r] = a_used ? spec_map[a_arch] : 0;
+    entry_src_b_used[r] = b_used;
+    entry_src_b_tag[r] = b_used ? spec_map[b_arch] : 0;
+    entry_dst_used[r] = dst_used;
+    entry_dst_arch[r] = dst_arch;
+    entry_dst_tag[r] = dst_used ? dst_tag : 0;
+    entry_prev_tag[r] = dst_used ? spec_map[dst_arch] : -1;
+    entry_has_expect[r] = 1'b0;
+    entry_accept_cycle[r] = 0;
+    entry_chain[r] = (mix == MIX_CHAIN);
+    group_valid[slot] = 1'b1;
+    group_rob[7*slot +: 7] = 7'(r);
+    group_src_a_arch[5*slot +: 5] = 5'(a_used ? a_arch : 0);
+    group_src_a_tag[9*slot +: 9] = 9'(entry_src_a_tag[r]);
+    group_src_a_used[slot] = a_used;
+    group_src_b_arch[5*slot +: 5] = 5'(b_used ? b_arch : 0);
+    group_src_b_tag[9*slot +: 9] = 9'(entry_src_b_tag[r]);
+    group_src_b_used[slot] = b_used;
+    group_dst_arch[5*slot +: 5] = 5'(dst_arch);
+    group_dst_tag[9*slot +: 9] = 9'(entry_dst_tag[r]);
+    group_dst_used[slot] = dst_used;
+    group_lane[3*slot +: 3] = 3'(lane);
+    group_latency[4*slot +: 4] = 4'(latency);
+    group_pc_hash[9*slot +: 9] = 9'(pc_hash);
+    if (dst_used) begin
+      spec_map[dst_arch] = dst_tag;
+    end
+    seq_next++;
+    group_count++;
+  endtask
+
+  function automatic int random_latency(input int short_percent);
+    int roll;
+    roll = $urandom_range(99, 0);
+    if (roll < short_percent) begin
+      return 1;
+    end else if (roll < short_percent + 25) begin
+      return $urandom_range(4, 2);
+    end
+    return $urandom_range(15, 5);
+  endfunction
+
+  function automatic int random_delay();
+    if (late_percent > 0 && $urandom_range(99, 0) < late_percent) begin
+      return $urandom_range(late_max, 1);
+    end
+    return 0;
+  endfunction
+
+  // An architectural register other than a, mapped into the same bank as a's tag, or -1.
+  function automatic int same_bank_partner(input int a_arch);
+    int start;
+    start = $urandom_range(AREGS - 1, 0);
+    for (int i = 0; i < AREGS; i++) begin
+      int arch;
+      arch = (start + i) % AREGS;
+      if (arch != a_arch && spec_map[arch] != spec_map[a_arch] &&
+          bank_of(spec_map[arch]) == bank_of(spec_map[a_arch])) begin
+        return arch;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Random dependent mix: sources anywhere in the map, so in-group, in-flight and old
+  // producers all appear; lanes may repeat inside a group.
+  task automatic build_random_group();
+    int count;
+    int roll;
+    roll = $urandom_range(99, 0);
+    count = roll < 50 ? 4 : roll < 70 ? 3 : roll < 85 ? 2 : 1;
+    if (in_flight() + count > ROBS) begin
+      return;
+    end
+    clear_group();
+    for (int slot = 0; slot < count; slot++) begin
+      int a_arch;
+      int b_arch;
+      bit a_used;
+      bit b_used;
+      bit dst_used;
+      int dst_arch;
+      int dst_tag;
+      int lane;
+      a_used = $urandom_range(99, 0) < 90;
+      b_used = $urandom_range(99, 0) < 70;
+      a_arch = $urandom_range(AREGS - 1, 0);
+      b_arch = $urandom_range(AREGS - 1, 0);
+      roll = $urandom_range(99, 0);
+      if (roll < 5) begin
+        b_arch = a_arch;
+      end else if (roll < 30) begin
+        int partner;
+        partner = same_bank_partner(a_arch);
+        if (partner >= 0) begin
+          b_arch = partner;
+          a_used = 1'b1;
+          b_used = 1'b1;
+        end
+      end
+      dst_used = $urandom_range(99, 0) < 85;
+      dst_arch = $urandom_range(AREGS - 1, 0);
+      dst_tag = -1;
+      lane = $urandom_range(LANES - 1, 0);
+      if (dst_used) begin
+        for (int i = 0; i < LANES && dst_tag < 0; i++) begin
+          dst_tag = take_tag((lane + i) % LANES);
+        end
+        if (dst_tag < 0) begin
+          dst_used = 1'b0;
+        end else begin
+          lane = bank_of(dst_tag);
+        end
+      end
+      add_op(a_arch, a_used, b_arch, b_used, dst_arch, dst_tag, dst_used, lane,
+             random_latency(45), random_delay(), (loop_position * 4 + slot) % 512);
+    end
+    loop_position = (loop_position + 1) % 48;
+  endtask
+
+  // Throughput mix: four micro-ops on four lanes, sources written back at least eight cycles
+  // before the group is sent, at most one distinct read per bank. r0..r5 are never written
+  // here, so every bank always has an old register to read.
+  task automatic build_workload_group(input int n);
+    int candidate [LANES];
+    int candidates;
+    int lanes [LANES];
+    if (in_flight() + 4 > ROBS) begin
+      return;
+    end
+    candidates = 0;
+    for (int bank = 0; bank < LANES; bank++) begin
+      int start;
+      int chosen;
+      start = $urandom_range(AREGS - 1, 0);
+      chosen = -1;
+      for (int i = 0; i < AREGS && chosen < 0; i++) begin
+        int arch;
+        int tag;
+        arch = (start + i) % AREGS;
+        tag = spec_map[arch];
+        if (bank_of(tag) == bank && reg_written[tag] && reg_wb_cycle[tag] + 8 <= n) begin
+          chosen = arch;
+        end
+      end
+      if (chosen >= 0) begin
+        candidate[candidates] = chosen;
+        candidates++;
+      end
+    end
+    if (candidates == 0) begin
+      return;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      lanes[i] = i;
+    end
+    for (int i = LANES - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = $urandom_range(i, 0);
+      swap = lanes[i];
+      lanes[i] = lanes[j];
+      lanes[j] = swap;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (free_count[lanes[slot]] == 0) begin
+        return;
+      end
+    end
+    clear_group();
+    for (int slot = 0; slot < 4; slot++) begin
+      int a_arch;
+      int b_arch;
+      bit b_used;
+      bit dst_used;
+      int dst_arch;
+      int dst_tag;
+      int roll;
+      int latency;
+      bit clash;
+      a_arch = candidate[$urandom_range(candidates - 1, 0)];
+      b_arch = candidate[$urandom_range(candidates - 1, 0)];
+      b_used = $urandom_range(99, 0) < 80;
+      dst_used = $urandom_range(99, 0) < 90;
+      dst_tag = -1;
+      // next hot register that no source of this group reads
+      do begin
+        dst_arch = 6 + next_hot;
+        next_hot = (next_hot + 1) % (AREGS - 6);
+        clash = 1'b0;
+        for (int i = 0; i < candidates; i++) begin
+          if (candidate[i] == dst_arch) begin
+            clash = 1'b1;
+          end
+        end
+      end while (clash);
+      if (dst_used) begin
+        dst_tag = take_tag(lanes[slot]);
+      end
+      roll = $urandom_range(99, 0);
+      latency = roll < 55 ? 1 : roll < 90 ? $urandom_range(4, 2) : $urandom_range(8, 5);
+      add_op(a_arch, 1'b1, b_arch, b_used, dst_arch, dst_tag, dst_used, lanes[slot], latency, 0,
+             (loop_position * 4 + slot) % 512);
+    end
+    loop_position = (loop_position + 1) % 64;
+  endtask
+
+  // One link of a long-latency chain through r31 plus three independent micro-ops.
+  task automatic build_chain_group(input int n);
+    int chain_lane;
+    int chain_tag;
+    if (chain_left == 0 || in_flight() + 4 > ROBS) begin
+      return;
+    end
+    chain_lane = $urandom_range(LANES - 1, 0);
+    for (int i = 0; i < 4; i++) begin
+      if (free_count[(chain_lane + i) % LANES] == 0) begin
+        return;
+      end
+    end
+    clear_group();
+    chain_tag = take_tag(chain_lane);
+    add_op(31, 1'b1, 0, 1'b0, 31, chain_tag, 1'b1, chain_lane, 15, 0, 500);
+    for (int slot = 1; slot < 4; slot++) begin
+      int lane;
+      int dst_arch;
+      lane = (chain_lane + slot) % LANES;
+      dst_arch = 6 + next_hot;
+      next_hot = (next_hot + 1) % (AREGS - 7);
+      add_op($urandom_range(5, 0), 1'b1, $urandom_range(5, 0), 1'b1, dst_arch, take_tag(lane), 1'b1, lane,
+             1, 0, 500 + slot);
+    end
+    if (chain_first_offer < 0) begin
+      chain_first_offer = n;
+    end
+    chain_left--;
+  endtask
+
+  // One independent micro-op on old registers into an idle block, twelve cycles apart, so its
+  // dispatch-to-issue time depends on the configuration alone.
+  task automatic build_probe_group(input int n);
+    int lane;
+    if (probe_left == 0) begin
+      return;
+    end
+    lane = $urandom_range(LANES - 1, 0);
+    if (free_count[lane] == 0) begin
+      return;
+    end
+    clear_group();
+    add_op($urandom_range(5, 0), 1'b1, $urandom_range(5, 0), 1'b1, 6 + next_hot, take_tag(lane), 1'b1, lane,
+           1, 0, 508);
+    next_hot = (next_hot + 1) % (AREGS - 7);
+    idle_until = n + 12;
+    probe_left--;
+  endtask
+
+  // PROGRAM FROM A FILE
+  function automatic bit drained();
+    return !group_pending && seq_retire == seq_next && loads_outstanding == 0;
+  endfunction
+
+  task automatic offer_file_group(input int n, output bit offered);
+    int count;
+    int tags [SLOTS];
+    logic [255:0] word;
+    offered = 1'b0;
+    count = 0;
+    for (int j = 0; j < SLOTS; j++) begin
+      word = program_words[program_counter + j];
+      if (word[255:252] != 4'(KIND_UOP)) begin
+        fail($sformatf("program record %0d: group without a last micro-op", program_counter + j));
+        file_done = 1'b1;
+        return;
+      end
+      count++;
+      if (word[251]) begin
+        break;
+      end
+    end
+    if (in_flight() + count > ROBS || loads_outstanding != 0) begin
+      return;
+    end
+    for (int j = 0; j < count; j++) begin
+      word = program_words[program_counter + j];
+      tags[j] = word[205] ? int'(word[214:206]) : -1;
+      if (tags[j] >= 0 && !reg_free[tags[j]]) begin
+        file_tag_waits++;
+        return;
+      end
+    end
+    clear_group();
+    for (int j = 0; j < count; j++) begin
+      int r;
+      int a_arch;
+      int b_arch;
+      word = program_words[program_counter + j];
+      r = int'(seq_next % ROBS);
+      a_arch = int'(word[249:245]);
+      b_arch = int'(word[234:230]);
+      if (word[235] && spec_map[a_arch] != int'(word[244:236])) begin
+        fail($sformatf("program record %0d: source A tag %0d is not the mapping %0d of r%0d",
+                       program_counter + j, word[244:236], spec_map[a_arch], a_arch));
+      end
+      if (word[220] && spec_map[b_arch] != int'(word[229:221])) begin
+        fail($sformatf("program record %0d: source B tag %0d is not the mapping %0d of r%0d",
+                       program_counter + j, word[229:221], spec_map[b_arch], b_arch));
+      end
+      if (tags[j] >= 0) begin
+        reg_free[tags[j]] = 1'b0;
+        reg_written[tags[j]] = 1'b0;
+      end
+      add_op(a_arch, word[235], b_arch, word[220], int'(word[219:215]), tags[j], word[205],
+             int'(word[204:202]), int'(word[201:198]), int'(word[188:181]), int'(word[197:189]));
+      entry_has_expect[r] = 1'b1;
+      entry_expect_a[r] = word[127:64];
+      entry_expect_b[r] = word[63:0];
+    end
+    program_counter += count;
+    offered = 1'b1;
+  endtask
+
+  task automatic file_step(input int n);
+    logic [255:0] word;
+    int kind;
+    int argument;
+    bit offered;
+    for (int guard = 0; guard < 64; guard++) begin
+      if (file_done || program_counter >= PROGRAM_WORDS) begin
+        file_done = 1'b1;
+        return;
+      end
+      word = program_words[program_counter];
+      if ($isunknown(word[255:252])) begin
+        file_done = 1'b1;
+        return;
+      end
+      kind = int'(word[255:252]);
+      argument = int'(word[15:0]);
+      case (kind)
+        KIND_LOAD: begin
+          int tag;
+          int arch;
+          tag = int'(word[214:206]);
+          arch = int'(word[219:215]);
+          reg_free[tag] = 1'b0;
+          spec_map[arch] = tag;
+          retired_map[arch] = tag;
+          queue_load(tag, word[63:0]);
+          program_counter++;
+        end
+        KIND_UOP: begin
+          if (idle_until <= n) begin
+            offer_file_group(n, offered);
+          end
+          return;
+        end
+        KIND_IDLE: begin
+          idle_until = n + argument;
+          program_counter++;
+          return;
+        end
+        KIND_DRAIN: begin
+          if (!drained()) begin
+            return;
+          end
+          program_counter++;
+        end
+        KIND_CHECK: begin
+          if (check_done) begin
+            check_done = 1'b0;
+            program_counter++;
+          end else begin
+            check_request = argument;
+            return;
+          end
+        end
+        KIND_MARK: begin
+          if (argument == MARK_WINDOW_START) begin
+            window_start_cycle = n;
+            window_start_accepted = total_accepted;
+          end else begin
+            window_end_cycle = n;
+            window_end_accepted = total_accepted;
+          end
+          program_counter++;
+        end
+        default: begin
+          file_done = 1'b1;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  // LANE WRITEBACKS FOR CYCLE n
+  task automatic drive_writebacks(input int n, input bit in_reset, input bit first_after_reset);
+    drive_wb_valid = '0;
+    drive_wb_index = '0;
+    drive_wb_data = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      int best;
+      int tag;
+      logic [63:0] data;
+      drive_wb_kind[lane] = WB_NONE;
+      tag = -1;
+      if (in_reset) begin
+        // Writebacks in core reset must be ignored, so they carry values no reader expects.
+        if (reset_garbage && $urandom_range(1, 0) == 1) begin
+          for (int arch = 0; arch < AREGS && tag < 0; arch++) begin
+            if (bank_of(retired_map[arch]) == lane) begin
+              tag = retired_map[arch];
+            end
+          end
+          data = random64();
+          drive_wb_kind[lane] = WB_OTHER;
+        end
+      end else if (first_after_reset && reload_after_reset) begin
+        int start;
+        start = $urandom_range(AREGS - 1, 0);
+        for (int i = 0; i < AREGS && tag < 0; i++) begin
+          if (bank_of(retired_map[(start + i) % AREGS]) == lane) begin
+            tag = retired_map[(start + i) % AREGS];
+          end
+        end
+        data = random64();
+        drive_wb_kind[lane] = WB_OTHER;
+        if (tag >= 0) begin
+          reloads_after_reset++;
+        end
+      end else begin
+        best = -1;
+        for (int j = 0; j < LANE_QUEUE; j++) begin
+          if (result_valid[lane][j] && result_ready[lane][j] <= n) begin
+            if (best < 0 || result_ready[lane][j] < result_ready[lane][best] ||
+                (result_ready[lane][j] == result_ready[lane][best] && result_seq[lane][j] < result_seq[lane][best])) begin
+              best = j;
+            end
+          end
+        end
+        if (best >= 0) begin
+          int r;
+          r = result_rob[lane][best];
+          tag = result_tag[lane][best];
+          data = result_data[lane][best];
+          result_valid[lane][best] = 1'b0;
+          drive_wb_kind[lane] = WB_RESULT;
+          entry_state[r] = DONE;
+          entry_wb_cycle[r] = n;
+          if (result_ready[lane][best] < n) begin
+            total_delayed_results++;
+          end
+        end else if (load_count[lane] > 0) begin
+          tag = load_tag[lane][load_head[lane]];
+          data = load_data[lane][load_head[lane]];
+          load_head[lane] = (load_head[lane] + 1) % BANK;
+          load_count[lane]--;
+          drive_wb_kind[lane] = WB_LOAD;
+        end else if (spurious_percent > 0 && free_count[lane] >= 16 &&
+                     $urandom_range(99, 0) < spurious_percent) begin
+          // A load into a free register that was freed last, so it is given out last.
+          tag = free_list[lane][(free_head[lane] + free_count[lane] - 1) % BANK];
+          data = random64();
+          drive_wb_kind[lane] = WB_OTHER;
+          total_spurious_loads++;
+        end
+      end
+      if (tag >= 0) begin
+        drive_wb_valid[lane] = 1'b1;
+        drive_wb_index[6*lane +: 6] = 6'(tag % BANK);
+        drive_wb_data[64*lane +: 64] = data;
+      end
+    end
+  endtask
+
+  // RETIREMENT
+  task automatic retire(input int n, output bit head_on_writeback);
+    head_on_writeback = 1'b0;
+    for (int count = 0; count < RETIRE_WIDTH && seq_retire != seq_next; count++) begin
+      int r;
+      r = int'(seq_retire % ROBS);
+      if (entry_state[r] != DONE) begin
+        break;
+      end
+      if (entry_dst_used[r]) begin
+        free_tag(entry_prev_tag[r]);
+        retired_map[entry_dst_arch[r]] = entry_dst_tag[r];
+        head_on_writeback = (entry_wb_cycle[r] == n);
+      end else begin
+        head_on_writeback = 1'b0;
+      end
+      entry_state[r] = FREE;
+      seq_retire++;
+      total_retired++;
+    end
+  endtask
+
+  // Flush kinds: at the writeback of a retiring micro-op, plain, held for two or three
+  // cycles, and two flushes a short gap apart.
+  task automatic decide_flush(input int n, input bit head_on_writeback, output bit flush);
+    flush = 1'b0;
+    if (flush_hold > 0) begin
+      flush_hold--;
+      flush = 1'b1;
+      flush_multi_cycle++;
+    end else if (flush_gap > 0) begin
+      flush_gap--;
+      if (flush_gap == 0) begin
+        flush = 1'b1;
+        flush_close_pair++;
+      end
+    end else if (flush_wait_head > 0) begin
+      flush_wait_head--;
+      if (head_on_writeback) begin
+        flush = 1'b1;
+        flush_on_head_writeback++;
+        flush_wait_head = 0;
+      end else if (flush_wait_head == 0) begin
+        flush = 1'b1;
+      end
+    end else if (flush_mode && $urandom_range(999, 0) < flush_per_mille) begin
+      case ($urandom_range(3, 0))
+        0: flush_wait_head = 60;
+        1: flush = 1'b1;
+        2: begin
+          flush = 1'b1;
+          flush_hold = $urandom_range(2, 1);
+        end
+        default: begin
+          flush = 1'b1;
+          flush_gap = $urandom_range(3, 2);
+        end
+      endcase
+    end
+  endtask
+
+  // CORE CLOCK PROCESS
+  // At each rising edge: judge the cycle that ended against the outputs seen in it, then
+  // choose every input for the next cycle.
+  always @(posedge clk) begin : core_process
+    int k;
+    int n;
+    bit in_reset;
+    bit ready;
+    bit transfer;
+    bit next_rst_n;
+    bit next_flush;
+    bit head_on_writeback;
+    bit first_after_reset;
+    logic [5:0] seen_valid;
+
+    k = cycle;
+    n = cycle + 1;
+    in_reset = !drive_rst_n;
+
+    // CHECK DISPATCH READY
+    ready = (disp_ready === 1'b1);
+    if (armed) begin
+      if ($isunknown(disp_ready)) begin
+        fail($sformatf("cycle %0d: disp_ready unknown", k));
+      end
+      if (previous_in_reset && disp_ready === 1'b1) begin
+        fail($sformatf("cycle %0d: disp_ready high in the cycle after a cycle in core reset", k));
+      end
+      if (previous_flush && disp_ready === 1'b1) begin
+        fail($sformatf("cycle %0d: disp_ready high in the cycle after a flush", k));
+      end
+      if (k == ready_rise_cycle && !in_reset && !previous_flush && disp_ready !== 1'b1) begin
+        fail($sformatf("cycle %0d: disp_ready did not rise in the second cycle after core reset", k));
+      end
+    end
+    if (in_reset) begin
+      count_accepted_kept = 0;
+      count_accepted_all = 0;
+      count_issued = 0;
+      count_stall = 0;
+    end else if (!ready) begin
+      count_stall++;
+    end
+
+    // DISPATCH TRANSFER
+    transfer = ready && group_pending && group_valid != 0;
+    if (transfer) begin
+      bit kept;
+      kept = 1'b0;
+      for (int slot = 0; slot < group_count; slot++) begin
+        int r;
+        r = int'((group_seq + slot) % ROBS);
+        if (entry_state[r] == OFFERED && entry_seq[r] == group_seq + slot) begin
+          entry_state[r] = ACCEPTED;
+          entry_accept_cycle[r] = k;
+          waiting_issue++;
+          if (trace) begin
+            $display("trace %0d: accept slot %0d rob %0d seq %0d lane %0d latency %0d sources %0d/%0d %0d/%0d destination %0d/%0d",
+                     k, slot, r, entry_seq[r], entry_lane[r], entry_latency[r], entry_src_a_used[r], entry_src_a_tag[r],
+                     entry_src_b_used[r], entry_src_b_tag[r], entry_dst_used[r], entry_dst_tag[r]);
+          end
+          total_accepted++;
+          kept = 1'b1;
+          if (entry_chain[r]) begin
+            chain_last_accept = k;
+          end
+        end
+      end
+      if (drive_flush) begin
+        flush_with_transfer++;
+      end
+      if (k == ready_rise_cycle && resets > 0) begin
+        dispatch_at_first_ready++;
+      end
+      if (!in_reset) begin
+        count_accepted_all += group_count;
+        if (kept) begin
+          count_accepted_kept += group_count;
+        end
+      end
+      group_pending = 1'b0;
+      group_stale = 1'b0;
+    end
+
+    // CHECK ISSUES
+    seen_valid = iss_valid;
+    if (armed && $isunknown(seen_valid)) begin
+      fail($sformatf("cycle %0d: iss_valid unknown (%b)", k, seen_valid));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (armed && seen_valid[lane] === 1'b1) begin
+        if (!in_reset) begin
+          count_issued++;
+        end
+        take_issue(k, lane, int'(iss_rob[7*lane +: 7]), opd_a[64*lane +: 64], opd_b[64*lane +: 64]);
+      end
+    end
+
+    // APPLY WRITEBACKS
+    if (!in_reset) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (drive_wb_valid[lane]) begin
+          int tag;
+          tag = lane * BANK + int'(drive_wb_index[6*lane +: 6]);
+          reg_value[tag] = drive_wb_data[64*lane +: 64];
+          reg_written[tag] = 1'b1;
+          reg_wb_cycle[tag] = k;
+          if (trace && drive_wb_kind[lane] == WB_RESULT) begin
+            $display("trace %0d: writeback lane %0d tag %0d", k, lane, tag);
+          end
+          if (drive_wb_kind[lane] == WB_LOAD) begin
+            loads_outstanding--;
+          end
+        end
+      end
+      if (drive_flush && drive_wb_valid != 0) begin
+        flush_with_writeback++;
+      end
+    end
+
+    history_accepted_kept[k % HISTORY] = count_accepted_kept;
+    history_accepted_all[k % HISTORY] = count_accepted_all;
+    history_issued[k % HISTORY] = count_issued;
+    history_stall[k % HISTORY] = count_stall;
+
+    // WATCHDOG
+    if (in_reset || (waiting_issue == 0 && !group_pending)) begin
+      last_issue_cycle = k;
+    end else if (k - last_issue_cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("cycle %0d: watchdog, no issue for %0d cycles with %0d micro-ops waiting and group pending %0d",
+                     k, WATCHDOG_CYCLES, waiting_issue, group_pending));
+      last_issue_cycle = k;
+    end
+    if (k > CYCLE_LIMIT && !run_finished) begin
+      fail($sformatf("cycle %0d: cycle limit reached", k));
+      run_finished = 1'b1;
+    end
+
+    // RESET BOOKKEEPING
+    if (in_reset) begin
+      armed = 1'b1;
+    end
+    first_after_reset = 1'b0;
+    if (!in_reset && previous_in_reset) begin
+      reset_end_cycle = k;
+      ready_rise_cycle = k + 1;
+    end
+    previous_in_reset = in_reset;
+    previous_flush = drive_flush && !in_reset;
+
+    // CORE RESET FOR CYCLE n
+    if (reset_request > 0) begin
+      reset_hold = reset_request;
+      reset_request = 0;
+    end
+    next_rst_n = (reset_hold == 0);
+    if (reset_hold > 0) begin
+      reset_hold--;
+    end
+    if (!next_rst_n && drive_rst_n) begin
+      rollback(n);
+      resets++;
+    end
+    first_after_reset = next_rst_n && !drive_rst_n;
+    if (first_after_reset) begin
+      reset_garbage = 1'b0;
+    end
+
+    // WRITEBACKS, RETIREMENT AND FLUSH FOR CYCLE n
+    drive_writebacks(n, !next_rst_n, first_after_reset);
+    if (first_after_reset) begin
+      reload_after_reset = 1'b0;
+    end
+    next_flush = 1'b0;
+    if (next_rst_n) begin
+      retire(n, head_on_writeback);
+      decide_flush(n, head_on_writeback, next_flush);
+      if (next_flush) begin
+        rollback(n);
+        flushes++;
+      end
+    end
+
+    // RENAME FOR CYCLE n
+    // A discarded group stays on the pins through the flush or first reset cycle, and no new
+    // group starts there, because a transfer in that cycle is discarded too.
+    if (group_pending && group_stale && group_stale_cycle < n) begin
+      group_pending = 1'b0;
+      group_stale = 1'b0;
+    end
+    if (!group_pending && !next_flush && !(!next_rst_n && drive_rst_n)) begin
+      clear_group();
+      if (mix == MIX_FILE) begin
+        if (gen_enable) begin
+          file_step(n);
+        end
+      end else if (gen_enable && loads_outstanding == 0 && idle_until <= n) begin
+        if (idle_percent > 0 && $urandom_range(99, 0) < idle_percent) begin
+          idle_until = n + $urandom_range(3, 1);
+        end else begin
+          case (mix)
+            MIX_WORKLOAD: build_workload_group(n);
+            MIX_CHAIN: build_chain_group(n);
+            MIX_PROBE: build_probe_group(n);
+            default: build_random_group();
+          endcase
+        end
+      end
+      group_pending = (group_count > 0);
+    end
+
+    // DRIVE THE PINS
+    drive_rst_n = next_rst_n;
+    drive_flush = next_flush;
+    rst_n <= next_rst_n;
+    flush_valid <= next_flush;
+    wb_valid <= drive_wb_valid;
+    wb_index <= drive_wb_index;
+    wb_data <= drive_wb_data;
+    disp_valid <= group_pending ? group_valid : 4'b0000;
+    disp_rob <= group_rob;
+    disp_src_a_arch <= group_src_a_arch;
+    disp_src_a_tag <= group_src_a_tag;
+    disp_src_a_used <= group_src_a_used;
+    disp_src_b_arch <= group_src_b_arch;
+    disp_src_b_tag <= group_src_b_tag;
+    disp_src_b_used <= group_src_b_used;
+    disp_dst_arch <= group_dst_arch;
+    disp_dst_tag <= group_dst_tag;
+    disp_dst_used <= group_dst_used;
+    disp_lane <= group_lane;
+    disp_latency <= group_latency;
+    disp_pc_hash <= group_pc_hash;
+    cycle = n;
+  end
+
+  // RING DRIVER
+  // Controls change and ring_out is read at falling edges of ring_clk. A task that resumes at
+  // a rising edge can race the block's flops in the simulator. Tasks start and end at a
+  // falling edge, and a control set there is sampled at the next rising edge.
+  int  ring_capture_cycle;
+  bit  ring_capture_window_open;
+  int  ring_capture_age;
+  bit  ring_checks_on;
+  logic [RING_BITS-1:0] ring_data;
+  bit  ring_core_reset_on_sample;
+  int  ring_core_reset_cycles;
+
+  task automatic ring_edges(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic ring_sync();
+    @(negedge ring_clk);
+  endtask
+
+  // A capture or update is followed by six idle cycles before the next operation.
+  task automatic ring_pulse_capture();
+    ring_capture = 1'b1;
+    ring_capture_cycle = cycle;
+    if (ring_core_reset_on_sample) begin
+      reset_request = ring_core_reset_cycles;
+    end
+    ring_edges(1);
+    ring_capture = 1'b0;
+    ring_edges(5);
+  endtask
+
+  task automatic ring_pulse_update();
+    ring_update = 1'b1;
+    if (ring_core_reset_on_sample) begin
+      reset_request = ring_core_reset_cycles;
+    end
+    ring_edges(1);
+    ring_update = 1'b0;
+    ring_edges(5);
+  endtask
+
+  task automatic ring_shift_all(input logic [RING_BITS-1:0] shift_in, output logic [RING_BITS-1:0] shift_out);
+    for (int i = 0; i < RING_BITS; i++) begin
+      shift_out[i] = ring_out;
+      ring_shift = 1'b1;
+      ring_in = shift_in[i];
+      ring_edges(1);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  task automatic ring_reset(input int edges);
+    ring_rst_n = 1'b0;
+    ring_edges(edges);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // RING CHECKS
+  // ring_out may change only after a shift, a capture load or a ring reset.
+  logic ring_last_out;
+  bit   ring_last_shift;
+  bit   ring_last_reset;
+  always @(posedge ring_clk) begin : ring_monitor
+    if (ring_checks_on) begin
+      if ($isunknown(ring_out)) begin
+        fail($sformatf("ring_out unknown at %0t", $time));
+      end else if (ring_out !== ring_last_out && !ring_last_shift && !ring_last_reset && !ring_capture_window_open) begin
+        fail($sformatf("ring_out changed at %0t without a shift, capture or ring reset", $time));
+      end
+      if (ring_last_reset && ring_out !== 1'b0) begin
+        fail($sformatf("ring_out is %b in ring reset at %0t", ring_out, $time));
+      end
+    end
+    if (ring_capture === 1'b1 && ring_rst_n === 1'b1) begin
+      ring_capture_window_open = 1'b1;
+      ring_capture_age = 0;
+    end else if (ring_capture_window_open) begin
+      ring_capture_age++;
+      if (ring_capture_age > 6 || ring_rst_n === 1'b0) begin
+        ring_capture_window_open = 1'b0;
+      end
+    end
+    ring_last_out = ring_out;
+    ring_last_shift = (ring_shift === 1'b1) && (ring_rst_n === 1'b1);
+    ring_last_reset = (ring_rst_n === 1'b0);
+  end
+
+  // COUNTER CHECKS
+  function automatic bit history_match(input int value, input int e, input int which);
+    for (int d = -1; d <= 1; d++) begin
+      int index;
+      int held;
+      index = e + d;
+      if (index < 0 || index > cycle - 1 || cycle - 1 - index >= HISTORY) begin
+        continue;
+      end
+      case (which)
+        0: held = history_accepted_kept[index % HISTORY];
+        1: held = history_accepted_all[index % HISTORY];
+        2: held = history_issued[index % HISTORY];
+        default: held = history_stall[index % HISTORY];
+      endcase
+      if (value == (held & 16'hFFFF)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The snapshot is one clk edge within five ring cycles of the capture, so the three
+  // counters the bench can count must all agree with its own counts at one such edge.
+  task automatic check_snapshot(input logic [RING_BITS-1:0] data, input int capture_cycle, input string where,
+                                input int earliest);
+    int accepted;
+    int issued;
+    int stall;
+    bit found;
+    accepted = int'(data[31:16]);
+    issued = int'(data[47:32]);
+    stall = int'(data[111:96]);
+    if (config_known && data[15:0] !== expected_config) begin
+      fail($sformatf("%s: configuration captured as %h, expected %h", where, data[15:0], expected_config));
+    end
+    found = 1'b0;
+    for (int e = capture_cycle - 2; e <= capture_cycle + 120 && !found; e++) begin
+      if (e < earliest) begin
+        continue;
+      end
+      if ((history_match(accepted, e, 0) || history_match(accepted, e, 1)) &&
+          history_match(issued, e, 2) && history_match(stall, e, 3)) begin
+        found = 1'b1;
+      end
+    end
+    if (!found) begin
+      int e;
+      e = capture_cycle + 20;
+      fail($sformatf("%s: counters accepted %0d issued %0d stall %0d match no clk edge near cycle %0d (bench near it: %0d/%0d, %0d, %0d)",
+                     where, accepted, issued, stall, capture_cycle,
+                     history_accepted_kept[e % HISTORY], history_accepted_all[e % HISTORY],
+                     history_issued[e % HISTORY], history_stall[e % HISTORY]));
+    end
+    $display("%s: config %h accepted %0d issued %0d replays %0d conflicts %0d evictions %0d stall %0d (cycle %0d)",
+             where, data[15:0], accepted, issued, data[63:48], data[79:64], data[95:80], stall, capture_cycle);
+  endtask
+
+  task automatic ring_capture_read(output logic [RING_BITS-1:0] data);
+    ring_sync();
+    ring_pulse_capture();
+    ring_shift_all('0, data);
+  endtask
+
+  task automatic ring_capture_check(input string where, input int earliest);
+    logic [RING_BITS-1:0] data;
+    ring_capture_read(data);
+    check_snapshot(data, ring_capture_cycle, where, earliest);
+    ring_data = data;
+  endtask
+
+  task automatic ring_write(input logic [15:0] value);
+    logic [RING_BITS-1:0] ignored;
+    ring_sync();
+    ring_shift_all({96'd0, value}, ignored);
+    ring_pulse_update();
+    expected_config = value & 16'h07FF;
+  endtask
+
+  // Capture, shift the new configuration in while the snapshot comes out, then update.
+  task automatic ring_exchange(input logic [15:0] value, input string where);
+    logic [RING_BITS-1:0] data;
+    ring_sync();
+    ring_pulse_capture();
+    ring_shift_all({96'd0, value}, data);
+    ring_pulse_update();
+    check_snapshot(data, ring_capture_cycle, where, 0);
+    ring_data = data;
+    expected_config = value & 16'h07FF;
+  endtask
+
+  // SEQUENCER HELPERS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic quiesce();
+    gen_enable = 1'b0;
+    while (!(drained() && waiting_issue == 0)) begin
+      @(negedge clk);
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic final_capture();
+    logic [RING_BITS-1:0] data;
+    quiesce();
+    ring_capture_read(data);
+    check_snapshot(data, ring_capture_cycle, "final capture", 0);
+    if (int'(data[31:16]) != (count_accepted_kept & 16'hFFFF) && int'(data[31:16]) != (count_accepted_all & 16'hFFFF)) begin
+      fail($sformatf("final capture: uops_accepted %0d, bench counted %0d", data[31:16], count_accepted_kept));
+    end
+    if (int'(data[47:32]) != (count_issued & 16'hFFFF)) begin
+      fail($sformatf("final capture: uops_issued %0d, bench counted %0d", data[47:32], count_issued));
+    end
+    ring_data = data;
+  endtask
+
+  task automatic probe_latency(input string where, output int least);
+    int mix_before;
+    quiesce();
+    mix_before = mix;
+    mix = MIX_PROBE;
+    probe_left = 12;
+    latency_from = cycle + 1;
+    latency_min = 1 << 30;
+    latency_max = 0;
+    latency_samples = 0;
+    gen_enable = 1'b1;
+    while (probe_left > 0 || group_pending) begin
+      @(negedge clk);
+    end
+    quiesce();
+    least = latency_min;
+    $display("%s: %0d probes took %0d to %0d cycles from dispatch to issue", where, latency_samples, latency_min, latency_max);
+    mix = mix_before;
+  endtask
+
+  task automatic chain_burst(input string where, output int duration);
+    int mix_before;
+    quiesce();
+    mix_before = mix;
+    mix = MIX_CHAIN;
+    chain_left = 16;
+    chain_first_offer = -1;
+    chain_last_accept = -1;
+    gen_enable = 1'b1;
+    while (chain_left > 0 || group_pending) begin
+      @(negedge clk);
+    end
+    gen_enable = 1'b0;
+    duration = chain_last_accept - chain_first_offer + 1;
+    $display("%s: sixteen chain groups accepted in %0d cycles", where, duration);
+    quiesce();
+    mix = mix_before;
+  endtask
+
+  task automatic start_traffic(input int new_mix);
+    mix = new_mix;
+    gen_enable = 1'b1;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int start_accepted;
+    int window;
+    real rate;
+    idle_percent = 0;
+    start_traffic(MIX_WORKLOAD);
+    wait_cycles(400);
+    start_accepted = total_accepted;
+    window = 2000;
+    $display("FIGURE workload_window_start_ns %0.1f", $realtime);
+    wait_cycles(window);
+    $display("FIGURE workload_window_end_ns %0.1f", $realtime);
+    rate = real'(total_accepted - start_accepted) / (real'(window) * period_ns);
+    $display("FIGURE slot_uops_per_ns %0.3f", rate);
+    $display("workload: %0d micro-ops accepted in %0d cycles (%0.2f a cycle)",
+             total_accepted - start_accepted, window, real'(total_accepted - start_accepted) / real'(window));
+    final_capture();
+  endtask
+
+  task automatic test_random();
+    idle_percent = 10;
+    late_percent = 15;
+    late_max = 12;
+    spurious_percent = 3;
+    start_traffic(MIX_RANDOM);
+    wait_cycles(5000);
+    final_capture();
+    if (ring_data[63:48] == 0) begin
+      fail("random: no bypass replay happened, so replays went untested");
+    end
+  endtask
+
+  task automatic test_flush();
+    idle_percent = 5;
+    late_percent = 10;
+    late_max = 10;
+    flush_mode = 1'b1;
+    flush_per_mille = 25;
+    start_traffic(MIX_RANDOM);
+    wait_cycles(5000);
+    flush_mode = 1'b0;
+    wait_cycles(10);
+    final_capture();
+    $display("flush: %0d flush cycles, %0d with a transfer, %0d with writebacks, %0d at a retiring writeback, %0d held, %0d close pairs, %0d issues discarded",
+             flushes, flush_with_transfer, flush_with_writeback, flush_on_head_writeback, flush_multi_cycle,
+             flush_close_pair, total_discarded_issues);
+    if (flush_with_transfer < 3 || flush_with_writeback < 3 || flush_on_head_writeback < 3 ||
+        flush_multi_cycle < 2 || flush_close_pair < 2) begin
+      fail("flush: too few flushes of some kind to cover the retirement table");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [15:0] updated;
+    idle_percent = 5;
+    late_percent = 10;
+    late_max = 8;
+    start_traffic(MIX_RANDOM);
+    wait_cycles(600);
+
+    // one-cycle and short resets in traffic
+    reset_garbage = 1'b1;
+    reload_after_reset = 1'b1;
+    reset_request = 1;
+    wait_cycles(400);
+    reset_garbage = 1'b1;
+    reload_after_reset = 1'b1;
+    reset_request = 3;
+    wait_cycles(400);
+
+    // capture pending across a core reset: the snapshot is taken after the reset ends
+    reset_garbage = 1'b1;
+    reload_after_reset = 1'b1;
+    ring_core_reset_on_sample = 1'b1;
+    ring_core_reset_cycles = 20;
+    ring_sync();
+    ring_pulse_capture();
+    ring_core_reset_on_sample = 1'b0;
+    begin
+      logic [RING_BITS-1:0] data;
+      ring_shift_all('0, data);
+      expected_config = CONFIG_RESET;
+      check_snapshot(data, ring_capture_cycle, "capture across core reset", reset_end_cycle);
+    end
+    wait_cycles(300);
+
+    // update pending across a core reset: it lands after the reset ends
+    updated = config_word(1'b0, 5, 30, 0);
+    reset_garbage = 1'b1;
+    reload_after_reset = 1'b1;
+    ring_core_reset_on_sample = 1'b1;
+    ring_core_reset_cycles = 24;
+    ring_write(updated);
+    ring_core_reset_on_sample = 1'b0;
+    wait_cycles(600);
+    $display("core_reset: %0d core resets, %0d issues discarded, %0d dispatches at the first disp_ready, %0d writebacks in the first cycle after reset",
+             resets, total_discarded_issues, dispatch_at_first_ready, reloads_after_reset);
+    if (dispatch_at_first_ready < 3 || reloads_after_reset < 3) begin
+      fail("core_reset: too few dispatches at the first disp_ready or writebacks in the first cycle after reset");
+    end
+    final_capture();
+  endtask
+
+  task automatic test_ring_reset();
+    logic [RING_BITS-1:0] data;
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    idle_percent = 10;
+    late_percent = 10;
+    late_max = 8;
+    start_traffic(MIX_RANDOM);
+    first = config_word(1'b0, 6, 40, 0);
+    second = config_word(1'b1, 9, 20, 0);
+    third = config_word(1'b1, 4, 33, 0);
+    ring_write(first);
+    wait_cycles(200);
+
+    // capture abandoned by a ring reset, then a shift in the first cycle after it reads zeros
+    ring_sync();
+    ring_capture = 1'b1;
+    ring_capture_cycle = cycle;
+    ring_edges(1);
+    ring_capture = 1'b0;
+    ring_reset(2);
+    ring_shift_all('0, data);
+    if (data !== '0) begin
+      fail($sformatf("ring reset: shift register reads %h after a ring reset, expected zeros", data));
+    end
+    ring_capture_check("capture after abandoned capture", 0);
+
+    // update abandoned by a ring reset, then a capture in the first cycle after it
+    ring_sync();
+    ring_shift_all({96'd0, second}, data);
+    ring_update = 1'b1;
+    ring_edges(1);
+    ring_update = 1'b0;
+    ring_reset(3);
+    config_known = 1'b0;
+    ring_pulse_capture();
+    ring_shift_all('0, data);
+    check_snapshot(data, ring_capture_cycle, "capture after abandoned update", 0);
+    if (data[15:0] !== first && data[15:0] !== second) begin
+      fail($sformatf("ring reset: configuration %h is neither the old %h nor the new %h", data[15:0], first, second));
+    end
+    expected_config = data[15:0];
+    config_known = 1'b1;
+    wait_cycles(300);
+
+    // ring reset while idle, then an update in the first cycle after it
+    ring_sync();
+    ring_reset(2);
+    ring_shift_all({96'd0, third}, data);
+    ring_pulse_update();
+    expected_config = third;
+    wait_cycles(200);
+    final_capture();
+  endtask
+
+  task automatic test_ring_config();
+    int latency_slack15;
+    int latency_slack0;
+    int latency_slack3;
+    int burst_lead63;
+    int burst_lead0;
+    int burst_lead8;
+    int burst_lead56;
+    int replays_before;
+    idle_percent = 10;
+    late_percent = 10;
+    late_max = 8;
+    probe_latency("slack 3", latency_slack3);
+
+    // predictor off and minimum slack 15, with the reserved bits set; exchanged while idle on
+    // both sides, so the replay count over the traffic between them is exact
+    ring_exchange(config_word(1'b0, 15, 56, 31), "exchange to predictor off, slack 15");
+    replays_before = int'(ring_data[63:48]);
+    probe_latency("slack 15", latency_slack15);
+    start_traffic(MIX_RANDOM);
+    wait_cycles(800);
+    quiesce();
+
+    // minimum slack 0 and maximum lead 0, both below their floors
+    ring_exchange(config_word(1'b1, 0, 0, 0), "exchange to slack 0, lead 0");
+    $display("ring_config: %0d replays with the predictor off", int'(ring_data[63:48]) - replays_before);
+    if (int'(ring_data[63:48]) != replays_before) begin
+      fail($sformatf("ring_config: %0d replays while pred_enable was 0", int'(ring_data[63:48]) - replays_before));
+    end
+    probe_latency("slack 0", latency_slack0);
+    chain_burst("lead 0", burst_lead0);
+
+    // maximum lead 8, then 63 above the ceiling, then 56, each written during traffic
+    start_traffic(MIX_RANDOM);
+    ring_exchange(config_word(1'b1, 3, 8, 0), "exchange to lead 8");
+    chain_burst("lead 8", burst_lead8);
+    start_traffic(MIX_RANDOM);
+    ring_exchange(config_word(1'b1, 3, 63, 0), "exchange to lead 63");
+    chain_burst("lead 63", burst_lead63);
+    start_traffic(MIX_RANDOM);
+    ring_exchange(config_word(1'b1, 3, 56, 0), "exchange to lead 56");
+    chain_burst("lead 56", burst_lead56);
+
+    $display("ring_config: least dispatch-to-issue cycles: slack 15 %0d, slack 0 %0d, slack 3 %0d",
+             latency_slack15, latency_slack0, latency_slack3);
+    $display("ring_config: chain burst cycles: lead 0 %0d, lead 8 %0d, lead 63 %0d, lead 56 %0d",
+             burst_lead0, burst_lead8, burst_lead63, burst_lead56);
+    if (latency_slack15 < latency_slack3 + 8) begin
+      fail("ring_config: minimum slack 15 did not delay issue against slack 3");
+    end
+    if (latency_slack0 != latency_slack3) begin
+      fail("ring_config: minimum slack 0 does not act as 3");
+    end
+    if (burst_lead8 < burst_lead56 + 20) begin
+      fail("ring_config: maximum lead 8 did not slow a long chain against lead 56");
+    end
+    if (burst_lead0 < burst_lead8 - 8 || burst_lead0 > burst_lead8 + 8) begin
+      fail("ring_config: maximum lead 0 does not act as 8");
+    end
+    if (burst_lead63 < burst_lead56 - 8 || burst_lead63 > burst_lead56 + 8) begin
+      fail("ring_config: maximum lead 63 does not act as 56");
+    end
+    start_traffic(MIX_RANDOM);
+    wait_cycles(200);
+    final_capture();
+  endtask
+
+  task automatic test_from_file(input string name);
+    string path;
+    path = {"tests/cases/", name, ".hex"};
+    for (int i = 0; i < PROGRAM_WORDS; i++) begin
+      program_words[i] = '0;
+    end
+    $readmemh(path, program_words);
+    if (program_words[0][255:252] != 4'(KIND_LOAD)) begin
+      fail($sformatf("%s: no program read from %s", name, path));
+      return;
+    end
+    mix = MIX_FILE;
+    gen_enable = 1'b1;
+    while (!file_done) begin
+      @(negedge clk);
+      if (check_request != 0) begin
+        logic [RING_BITS-1:0] data;
+        quiesce();
+        ring_capture_read(data);
+        check_snapshot(data, ring_capture_cycle, $sformatf("%s check at record %0d", name, program_counter), 0);
+        if (check_request == CHECK_NO_REPLAY && data[63:48] != 0) begin
+          fail($sformatf("%s: %0d bypass replays where none may happen", name, data[63:48]));
+        end
+        check_request = 0;
+        check_done = 1'b1;
+        gen_enable = 1'b1;
+      end
+    end
+    if (window_end_cycle > window_start_cycle) begin
+      real rate;
+      rate = real'(window_end_accepted - window_start_accepted) / real'(window_end_cycle - window_start_cycle);
+      $display("%s: %0d micro-ops accepted in %0d cycles of the window", name,
+               window_end_accepted - window_start_accepted, window_end_cycle - window_start_cycle);
+      $display("FIGURE %s_uops_per_cycle %0.3f", name, rate);
+      if (rate < 3.0) begin
+        fail($sformatf("%s: %0.2f micro-ops a cycle where the throughput mix gives four", name, rate));
+      end
+    end
+    final_capture();
+    $display("%s: %0d waits for a destination tag, %0d results delayed on a busy lane",
+             name, file_tag_waits, total_delayed_results);
+  endtask
+
+  // SEQUENCER
+  initial begin : sequencer
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    trace = $test$plusargs("trace");
+    void'($urandom(seed ^ name_hash(test_name)));
+
+    // pins and state at power-up
+    rst_n = 1'b0;
+    flush_valid = 1'b0;
+    disp_valid = '0;
+    disp_rob = '0;
+    disp_src_a_arch = '0;
+    disp_src_a_tag = '0;
+    disp_src_a_used = '0;
+    disp_src_b_arch = '0;
+    disp_src_b_tag = '0;
+    disp_src_b_used = '0;
+    disp_dst_arch = '0;
+    disp_dst_tag = '0;
+    disp_dst_used = '0;
+    disp_lane = '0;
+    disp_latency = '0;
+    disp_pc_hash = '0;
+    wb_valid = '0;
+    wb_index = '0;
+    wb_data = '0;
+    ring_rst_n = 1'b0;
+    ring_in = 1'b0;
+    ring_shift = 1'b0;
+    ring_capture = 1'b0;
+    ring_update = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    cycle = 0;
+    errors = 0;
+    reports = 0;
+    run_finished = 1'b0;
+    drive_rst_n = 1'b0;
+    drive_flush = 1'b0;
+    drive_wb_valid = '0;
+    drive_wb_index = '0;
+    drive_wb_data = '0;
+    armed = 1'b0;
+    previous_in_reset = 1'b1;
+    previous_flush = 1'b0;
+    reset_end_cycle = 0;
+    ready_rise_cycle = -1;
+    // The power-up core reset ends well after the first ring_clk edge in ring reset, so no
+    // request left in the ring flops by a random start reaches a running core.
+    reset_hold = 48;
+    reset_request = 0;
+    reset_garbage = 1'b0;
+    reload_after_reset = 1'b0;
+    resets = 0;
+    dispatch_at_first_ready = 0;
+    reloads_after_reset = 0;
+    count_accepted_kept = 0;
+    count_accepted_all = 0;
+    count_issued = 0;
+    count_stall = 0;
+    total_accepted = 0;
+    total_issued_ops = 0;
+    total_retired = 0;
+    total_discarded_issues = 0;
+    total_delayed_results = 0;
+    total_spurious_loads = 0;
+    last_issue_cycle = 0;
+    gen_enable = 1'b0;
+    mix = MIX_RANDOM;
+    idle_percent = 0;
+    late_percent = 0;
+    late_max = 1;
+    spurious_percent = 0;
+    next_hot = 0;
+    loop_position = 0;
+    idle_until = 0;
+    flush_mode = 1'b0;
+    flush_per_mille = 0;
+    flush_hold = 0;
+    flush_gap = 0;
+    flush_wait_head = 0;
+    flushes = 0;
+    flush_with_transfer = 0;
+    flush_with_writeback = 0;
+    flush_on_head_writeback = 0;
+    flush_multi_cycle = 0;
+    flush_close_pair = 0;
+    latency_from = 1 << 30;
+    latency_min = 1 << 30;
+    latency_samples = 0;
+    latency_max = 0;
+    probe_left = 0;
+    chain_left = 0;
+    chain_first_offer = -1;
+    chain_last_accept = -1;
+    program_counter = 0;
+    file_done = 1'b0;
+    check_request = 0;
+    check_done = 1'b0;
+    window_start_cycle = 0;
+    window_end_cycle = 0;
+    window_start_accepted = 0;
+    window_end_accepted = 0;
+    file_tag_waits = 0;
+    expected_config = CONFIG_RESET;
+    config_known = 1'b1;
+    ring_checks_on = 1'b0;
+    ring_capture_window_open = 1'b0;
+    ring_capture_age = 0;
+    ring_capture_cycle = 0;
+    ring_core_reset_on_sample = 1'b0;
+    ring_core_reset_cycles = 0;
+    ring_last_out = 1'b0;
+    ring_last_shift = 1'b0;
+    ring_last_reset = 1'b1;
+    seq_next = 0;
+    seq_retire = 0;
+    waiting_issue = 0;
+    group_pending = 1'b0;
+    group_stale = 1'b0;
+    group_stale_cycle = 0;
+    loads_outstanding = 0;
+    for (int r = 0; r < ROBS; r++) begin
+      entry_state[r] = FREE;
+      entry_seq[r] = 0;
+      entry_discard_cycle[r] = -1;
+      entry_has_expect[r] = 1'b0;
+      entry_chain[r] = 1'b0;
+    end
+    for (int tag = 0; tag < TAGS; tag++) begin
+      reg_value[tag] = '0;
+      reg_written[tag] = 1'b0;
+      reg_wb_cycle[tag] = 0;
+      reg_free[tag] = 1'b1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      load_head[lane] = 0;
+      load_count[lane] = 0;
+      drive_wb_kind[lane] = WB_NONE;
+      for (int j = 0; j < LANE_QUEUE; j++) begin
+        result_valid[lane][j] = 1'b0;
+      end
+    end
+    clear_group();
+    case (test_name)
+      "workload", "random", "flush", "core_reset", "ring_reset", "ring_config": begin
+        mix = MIX_RANDOM;
+        init_registers();
+      end
+      default: begin
+        mix = MIX_FILE;
+      end
+    endcase
+
+    // ring reset at power-up, then traffic once the core reset has ended
+    ring_edges(3);
+    ring_rst_n = 1'b1;
+    ring_edges(1);
+    ring_checks_on = 1'b1;
+    while (cycle < 52) begin
+      @(negedge clk);
+    end
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "flush": test_flush();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ring_config": test_ring_config();
+      "hold_drain", "producer_distance", "same_base", "preread", "deadlock", "lane_pack": test_from_file(test_name);
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("%s: %0d cycles, %0d micro-ops accepted, %0d issued, %0d retired, %0d flush cycles, %0d core resets, %0d results delayed, %0d lane loads",
+             test_name, cycle, total_accepted, total_issued_ops, total_retired, flushes, resets,
+             total_delayed_results, total_spurious_loads);
+    $display("FIGURE cycles %0d", cycle);
+    run_finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
