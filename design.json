@@ -68,7 +68,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random",
+      "+test=flush",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_config",
+      "+test=hold_drain",
+      "+test=producer_distance",
+      "+test=same_base",
+      "+test=preread",
+      "+test=deadlock",
+      "+test=lane_pack"
     ]
   },
   "spec": "doc/interface.rst",

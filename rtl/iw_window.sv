@@ -4,6 +4,7 @@ module iw_window
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              reset_pin,       // checks only: the raw reset, high from power-up
   input  logic              flush,
   input  logic              scan_en,
 
@@ -573,8 +574,9 @@ module iw_window
     end
   end
 
+  // The registered reset is random before the first edge, so the checks also wait for the pin.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !reset_pin) begin
       assert (free_total == free_entries)
         else $error("window free count %0d, free entries %0d", free_total, free_entries);
       assert ((insert & entry_valid) == '0)
