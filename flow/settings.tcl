@@ -1,0 +1,76 @@
+# PATHS
+# The make flow passes these, and the defaults serve a session started by hand.
+proc from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set design [from_env DESIGN_NAME tonsberg_sch]
+set build_dir [from_env BUILD_DIR build/tonsberg_sch]
+set platform_dir [from_env PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
+set netlist [from_env SYNTH_NETLIST $build_dir/synth.v]
+set func_sdc [from_env FUNC_SDC constraints/func.sdc]
+set threads [from_env THREADS 4]
+
+# LIBRARIES
+set vt_flavours {LVT SLVT}                  ;# read in every stage
+set repair_flavours [from_env VT_FLAVOURS LVT]
+set macro_master fakeregfile_64x64
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+
+# FLOORPLAN
+set core_utilization 0.46
+set aspect_ratio 2.0                ;# width over height, long edges north and south
+set core_margin 1.08                ;# die edge to core, four rows
+set macro_orient R90                ;# 28 um wide, signal pins on the south edge
+set slot_row_macros {u_sr*}
+set bank_macros {u_rr*}
+set crossbar_band 0.60              ;# share of the core height under the bank row
+set dispatch_band 12.96             ;# um between the core top and the slot-row macros
+set macro_halo {1.08 2.16}          ;# um of rows cut beside and above or below every macro
+set min_channel 14.0                ;# um, narrower row pieces get no tap
+set macro_spacing 0.24              ;# um at least between neighbours in a macro row
+
+# PINS
+set south_pin_layer M5
+set south_pin_spare_layer M3
+set south_pin_track_step 3
+set north_pin_layer M5
+set north_pin_track_step 6
+set west_pin_layer M4
+set west_pin_track_step 10
+set lane_count 6
+set pin_length 0.084                ;# um into the die
+
+# ROUTING LAYERS
+set signal_layer_min M2
+set signal_layer_max M7
+set reserved_layer M7
+set reserved_track_step 3           ;# every third track belongs to the chip
+set reserved_track_first 0          ;# index of the first reserved track from the die's west edge
+
+# POWER GRID
+set tap_distance 25.0
+set m5_strap {0.12 0.072 5.4 0.3}           ;# width spacing pitch offset
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap_pitch_tracks 84                ;# a multiple of the reservation step
+set m8_strap {1.6 1.6 10.8 1.0}
+set m9_strap {1.6 1.6 10.8 1.0}
+set macro_m6_strap {0.288 0.096 2.4 0.6}
+set supply_pin_layer M9
+
+# PLACEMENT
+set padding_min_inputs 4
+set padding_sites 1
+set place_density 0.60
+set utilization_placed_max 0.60
+
+# SCAN
+set scan_clocks {clk 16 ring_clk 1}         ;# clock, chains
+set scan_chain_max 650
+set scan_band 5.4                           ;# um per serpentine band of a chain
+set scan_port_buffer BUFx2_ASAP7_75t_L

@@ -1,0 +1,3 @@
+# input: def
+# expect: scan/chains
+0,/ ( [^ ]* SI )/ s/ ( [^ ]* SI )//
