@@ -139,7 +139,7 @@ The lanes keep this contract:
 
 - A micro-op issued in cycle ``t`` with latency ``L`` and a destination writes back on its own lane in cycle ``t + L`` or later. A lane has one writeback port, so when two of its results are ready together it delays one of them.
 - A result is written back once. Results of flushed micro-ops are never written back after the flush cycle.
-- A writeback to a register that no accepted micro-op will write is allowed in any cycle out of reset. It loads the register (the lanes and the testbench use it to give registers their first values) and makes it readable like any result.
+- A writeback to a register that no accepted micro-op will write is allowed in any cycle out of reset, while no accepted micro-op that reads the register is waiting to issue. It loads the register (the lanes and the testbench use it to give registers their first values) and makes it readable like any result.
 
 The block is correct for any writeback time. A late result costs only replays and issue slots.
 
@@ -268,6 +268,10 @@ Resets
      - the shift register reads as zero, and shift, capture and update are ignored. A pending capture or update is abandoned. The configuration and the counters in the core are not affected, and traffic goes on.
    * - first cycle after ring reset
      - shift, capture and update act as usual.
+
+At power-up both resets must be applied together: ``rst_n`` must stay low until at least four ``clk`` cycles after the first ``ring_clk`` edge that samples ``ring_rst_n`` low. Otherwise the ring's request and hold registers start at random and can load a random configuration when the core leaves reset.
+
+A capture or update that arrives while the previous one of the same kind is still waiting for the core (only possible while the core is held in reset for more than six ``ring_clk`` cycles) is ignored.
 
 Bank contents are not reset. A register that is read must have been written back since power-up.
 

@@ -6,6 +6,7 @@ module ba_allocator
 ) (
   input  logic               clk,
   input  logic               reset,
+  input  logic               reset_pin,                 // checks only: the raw reset, high from power-up
   input  logic               flush,
   input  logic               scan_en,
 
@@ -167,6 +168,7 @@ module ba_allocator
   ba_replay_queue u_replay (
     .clk          (clk),
     .reset        (reset),
+    .reset_pin    (reset_pin),
     .flush        (flush),
     .scan_en      (scan_en),
     .replay_valid (replay_valid),
@@ -765,8 +767,9 @@ module ba_allocator
   end
 
   // ASSERTIONS
+  // The registered reset is random before the first edge, so the checks also wait for the pin.
   always_ff @(posedge clk) begin
-    if (!clear) begin
+    if (!clear && !reset_pin) begin
       for (int k = 0; k < GROUP; k++) begin
         if (accept[k]) begin
           // The drain reads the line after the active one, and a slot write lands one cycle after D3b.

@@ -6,6 +6,7 @@ module ba_replay_queue
 ) (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_pin,        // checks only: the raw reset, high from power-up
   input  logic             flush,
   input  logic             scan_en,
 
@@ -144,9 +145,10 @@ module ba_replay_queue
     end
   end
 
-  // A push beyond the free entries would overwrite waiting micro-ops.
+  // A push beyond the free entries would overwrite waiting micro-ops. The registered reset
+  // and flush are random before the first edge, so the check also waits for the pin.
   always_ff @(posedge clk) begin
-    if (!reset && !flush) begin
+    if (!reset && !reset_pin && !flush) begin
       replay_overflow: assert (6'(push_count) <= replay_free + 6'(pop_count));
     end
   end

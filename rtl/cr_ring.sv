@@ -4,6 +4,7 @@ module cr_ring
 (
   input  logic             clk,
   input  logic             reset,
+  input  logic             reset_pin,   // checks only: the raw core reset
   input  logic             scan_en,
 
   input  logic             ring_clk,
@@ -252,12 +253,16 @@ module cr_ring
     end
   end
 
+  // A lead below the slack plus the search and claim reach would leave no line to place on.
   always_comb begin
     max_lead_clamped = update_held[10:5];
     if (update_held[10:5] < 6'(MAX_LEAD_FLOOR)) begin
       max_lead_clamped = 6'(MAX_LEAD_FLOOR);
     end else if (update_held[10:5] > 6'(MAX_LEAD_CEILING)) begin
       max_lead_clamped = 6'(MAX_LEAD_CEILING);
+    end
+    if (max_lead_clamped < 6'(min_slack_floored) + 6'd5) begin
+      max_lead_clamped = 6'(min_slack_floored) + 6'd5;
     end
   end
 
@@ -358,12 +363,13 @@ module cr_ring
 
   // The core must never load a word that is moving.
   held_stable_under_request : assert property (
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || reset_pin)
     update_request_synced && $past(update_request_synced) |-> $stable(update_held)
   );
 
   snapshot_stable_at_load : assert property (
-    @(posedge ring_clk) capture_load |-> $stable(capture_word)
+    @(posedge ring_clk) disable iff (!ring_rst_n)
+    capture_load |-> $stable(capture_word)
   );
 
 endmodule

@@ -248,9 +248,11 @@ module iw_window
   logic [WINDOW-1:0] waiting;
   logic [WINDOW-1:0] hinted;
   logic [WINDOW-1:0] lost;
+  logic [WINDOW-1:0] preread_flight;   // pre-read pass in PRT
   logic [WINDOW-1:0] issue_pass_request;
   logic [LANES-1:0]  lane_busy;        // a pre-read is outstanding in the lane
   logic [LANES-1:0]  lane_issue_pass;
+  logic [LANES-1:0]  lane_follow;      // the issue pass follows a pre-read pass now in PRT
   logic [LANES-1:0]  lane_allowed;     // the replay queue can take one more selection
   logic [4:0]        demand;
 
@@ -264,16 +266,21 @@ module iw_window
       waiting[e] = entry_valid[e] & ~entry_flight[e] & ~entry_preread_done[e];
       hinted[e] = (entry_slot[e].used_a & entry_slot[e].hint_a) | (entry_slot[e].used_b & entry_slot[e].hint_b);
       lost[e] = |(port_lost & lane_hot[e]);
-      issue_pass_request[e] = entry_valid[e] & entry_preread_done[e] & ~entry_flight[e];
+      preread_flight[e] = entry_valid[e] & entry_needs_preread[e] & ~entry_preread_done[e] & entry_flight[e];
+      issue_pass_request[e] = (entry_valid[e] & entry_preread_done[e] & ~entry_flight[e]) | preread_flight[e];
     end
     lane_busy = '0;
     lane_issue_pass = '0;
+    lane_follow = '0;
     for (int e = 0; e < WINDOW; e++) begin
       if (entry_valid[e] && entry_needs_preread[e] && (entry_preread_done[e] || entry_flight[e])) begin
         lane_busy = lane_busy | lane_hot[e];
       end
       if (issue_pass_request[e]) begin
         lane_issue_pass = lane_issue_pass | lane_hot[e];
+      end
+      if (preread_flight[e]) begin
+        lane_follow = lane_follow | lane_hot[e];
       end
     end
     // Lane k counts itself and every lower lane as selecting in this cycle, plus
@@ -284,8 +291,12 @@ module iw_window
   end
 
   // SELECT
-  // Entries in pre-read done state go first in their lane. Otherwise the oldest
-  // requester of each lane wins, from the age matrix, with no priority chain.
+  // Issue passes go first in their lane. Otherwise the oldest requester of each
+  // lane wins, from the age matrix, with no priority chain.
+  // An issue pass is selected in the cycle after its pre-read pass, while the
+  // pre-read is still in PRT, so it reads one line later as the allocator claimed.
+  // If the pre-read loses its port, the issue pass is dropped at the select
+  // register and the entry waits again.
   logic [WINDOW-1:0] request;
   logic [WINDOW-1:0] win;
   logic [WINDOW-1:0] blocked;
@@ -328,8 +339,8 @@ module iw_window
           lane_select[k] = 1'b1;
           next_slot[k] = next_slot[k] | entry_slot[e];
           next_age[k] = next_age[k] | entry_age[e];
-          next_preread[k] = next_preread[k] | (entry_needs_preread[e] & ~entry_preread_done[e]);
-          next_hold[k] = next_hold[k] | entry_preread_done[e];
+          next_preread[k] = next_preread[k] | (entry_needs_preread[e] & ~issue_pass_request[e]);
+          next_hold[k] = next_hold[k] | issue_pass_request[e];
           next_hinted[k] = next_hinted[k] | hinted[e];
         end
       end
@@ -344,7 +355,7 @@ module iw_window
       select_hold_a <= '0;
       select_hinted <= '0;
     end else begin
-      select_valid <= lane_select;
+      select_valid <= lane_select & ~(lane_follow & port_lost);
       select_preread <= next_preread;
       select_hold_a <= next_hold;
       select_hinted <= next_hinted;
@@ -464,7 +475,7 @@ module iw_window
       entry_flight <= '0;
       entry_preread_done <= '0;
     end else begin
-      entry_flight <= win;
+      entry_flight <= win & ~(preread_flight & lost);
       for (int e = 0; e < WINDOW; e++) begin
         if (insert[e]) begin
           entry_valid[e] <= 1'b1;
@@ -591,7 +602,7 @@ module iw_window
       end
       for (int e = 0; e < WINDOW; e++) begin
         if (win[e]) begin
-          assert (entry_valid[e] && !entry_flight[e])
+          assert (entry_valid[e] && (!entry_flight[e] || preread_flight[e]))
             else $error("entry %0d selected while free or in flight", e);
           assert (entry_preread_done[e] || (ready_a_now[e] && ready_b_now[e]))
             else $error("entry %0d selected before its sources are ready", e);

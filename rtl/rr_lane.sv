@@ -259,9 +259,10 @@ module rr_lane
   end
 
   // ASSERTIONS
-  // At depth 3 a bank word written at the read edge must still be in stage 3.
+  // At depth 3 a bank word written at the read edge must still be in stage 3. The
+  // registered reset is random before the first edge, so the check also waits for the pin.
   always_ff @(posedge clk) begin
-    if (!reset && rd_valid) begin
+    if (!reset && !reset_pin && rd_valid) begin
       for (int s = 0; s < 2; s++) begin
         assert (!(rd_from_stage[s] && !hint[s] && !hit[s]))
         else $error("rr_lane: source %0d written at its read edge is in no stage", s);

@@ -216,8 +216,9 @@ module rr_read
     end
   end
 
+  // The registered reset is random before the first edge, so the checks also wait for the pin.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && !reset_pin) begin
       for (int j = 0; j < LANES; j++) begin
         if (select_valid[j]) begin
           assert (select_preread[j] || !(read_a[j] && read_b[j] && select_slot[j].tag_a[8:6] == select_slot[j].tag_b[8:6] && select_slot[j].tag_a != select_slot[j].tag_b))

@@ -4,6 +4,7 @@ module sr_rows
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              reset_pin,       // checks only: the raw reset, high from power-up
   input  logic              flush,
   input  logic              scan_en,
 
@@ -105,8 +106,9 @@ module sr_rows
     assign drain_slot[2*c+1] = read_data[63:32];
 
     // A write in the cycle of a read of the same word would leave the drain with the old slot.
+    // The registered reset is random before the first edge, so the check also waits for the pin.
     always_ff @(posedge clk) begin
-      if (!clear && write_valid && advance) begin
+      if (!clear && !reset_pin && write_valid && advance) begin
         write_before_read: assert (write_index != read_index);
       end
     end
