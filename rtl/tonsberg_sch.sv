@@ -2,7 +2,7 @@
 module tonsberg_sch
   import tonsberg_pkg::*;
 #(
-  parameter int BYPASS_DEPTH = 2
+  parameter int BYPASS_DEPTH = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
