@@ -1,0 +1,73 @@
+# VERSIONS
+# Each stage's stamp holds its tool's version, so a new tool reruns the stage.
+SYNTH_VERSION = $(shell gatesyn --version 2>&1)
+LAYOUT_VERSION = $(shell laypnr --version 2>&1)
+EQUIV_VERSION = $(shell eqcheck --version 2>&1)
+
+# SYNTHESIS
+# The constraints source signoff's helper for the port budgets, which the SDC reader confines
+# to the folders that it is given.
+SYNTH_RUN = env DESIGN_NAME=$(DESIGN) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+    THREADS=$(THREADS) LIB_FILES="$(LIB_FILES)" LEF_FILES="$(LEF_FILES)" \
+    RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+    SDC_FILE=$(FUNC_SDC) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+    gatesyn tools/synth.tcl
+
+# LAYOUT
+# One session per stage: $(1) is the stage, $(2) its script, $(3) the database that it starts
+# from and $(4) the database that it writes, without the suffix.
+LAYOUT_RUN = env DESIGN_NAME=$(DESIGN) BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+    THREADS=$(THREADS) VT_FLAVOURS="$(VT_FLAVOURS)" SYNTH_NETLIST=$(BUILD)/synth.v \
+    FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+    STAGE=$(1) INPUT_DB=$(3) OUTPUT_DB=$(4).odb OUTPUT_DEF=$(4).def \
+    laypnr -threads $(THREADS) -no_splash -exit $(2)
+
+# The audit of a placed database in one mode: $(1) the mode, $(2) its constraints, $(3) the
+# database, $(4) the figures, $(5) where the placed netlist goes (empty for none).
+AUDIT_RUN = env LIB_FILES="$(LAYOUT_LIB_FILES)" INPUT_DB=$(3) MODE=$(1) SDC_FILE=$(2) \
+    AUDIT_REPORT=$(4) NETLIST_OUT=$(5) \
+    laypnr -threads $(THREADS) -no_splash -exit scripts/layout_audit.tcl
+
+# A script on a database, for test cases: $(1) the script, $(2) its database, $(3) the result.
+LAYOUT_SCRIPT = env INPUT_DB=$(2) OUTPUT_DB=$(3) laypnr -threads $(THREADS) -no_splash -exit $(1)
+
+# Messages that the flow's log check counts, by kind.
+LOG_PATTERNS = tools/log_patterns.txt
+
+# EQUIVALENCE
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down. With two clocks the control rule is off, which leaves
+# glitches and crossings to the sign-off crossing check. Scan is held off and its outputs are
+# left out of both sides.
+.PHONY: eqcheck
+eqcheck: equivalence
+
+EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_BUDGET_S = 900
+
+EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
+    && gatesyn ref --top $(DESIGN) $(foreach lib,$(LAYOUT_LIB_FILES),--lib $(lib)) $(addprefix -I,$(RTL_INCLUDES)) \
+        --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+    && $(PYTHON) scripts/remove_port.py --port scan_out $(1) $(EQUIV_DIR)/in/net.v \
+    && cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages \
+    && { echo "input_paths:"; \
+         echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+         echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+         echo "verilog_design1_top: '$(DESIGN)'"; \
+         echo "verilog_design2_top: '$(DESIGN)'"; \
+         echo "liberty_files: [$(call quoted_list,$(LAYOUT_LIB_FILES))]"; \
+         echo "mode: replace"; \
+         echo "golden_x: free"; \
+         echo "coarse_cells: true"; \
+         echo "clock: [$(call quoted_list,$(CLOCK_PORTS))]"; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "hints: ['in/stages']"; \
+         echo "threads: $(THREADS)"; \
+         echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+         echo "report_json: report.json"; \
+         echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml \
+    && cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
+comma := ,
+quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
