@@ -1,0 +1,200 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+DESIGN := tonsberg_sch
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+THREADS := 4
+PYTHON := python3
+STAMP := $(PYTHON) scripts/stamp.py
+CONFIG := signoff/$(DESIGN).toml
+
+# SOURCES
+# design.json lists the RTL in reading order.
+RTL_FILES := $(shell $(PYTHON) scripts/design_files.py files)
+RTL_INCLUDES := $(shell $(PYTHON) scripts/design_files.py inc)
+CLOCK_PORTS := clk ring_clk
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC)
+SDC_HELPER_DIR := /opt/signoff
+
+# KIT
+# LVT is the base flavour. SLVT joins only by VT_FLAVOURS="LVT SLVT", and the cell report
+# then holds it to a quarter of the instances.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_FLAVOURS := LVT
+lef_tag = $(patsubst %VT,%,$(1))
+LIB_FILES := $(foreach vt,$(VT_FLAVOURS),\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+# Layout may add SLVT cells in repair, so the checks of placed netlists read both flavours.
+LAYOUT_LIB_FILES := $(foreach vt,LVT SLVT,\
+    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+    $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))) \
+    $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call lef_tag,$(vt))_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# LAYOUT STAGES
+# Each stage is one script in FLOW_DIR that starts from the database of the stage before it
+# and writes BUILD/NAME.odb and BUILD/NAME.def, NAME being the stage's database below.
+FLOW_DIR := flow
+FLOORPLAN_STAGES := floorplan pdn
+PLACE_STAGES := scan_swap place scan_stitch detail_place
+LAYOUT_STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES)
+database_floorplan := 1_floorplan
+database_pdn := 2_pdn
+database_scan_swap := 3_scan_swap
+database_place := 4_place
+database_scan_stitch := 5_scan_stitch
+database_detail_place := 6_placed
+PLACED := $(BUILD)/$(database_$(lastword $(LAYOUT_STAGES)))
+FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(LAYOUT_STAGES) picture)),$(wildcard $(FLOW_DIR)/*.tcl))
+
+include tools/tools.mk
+
+.PHONY: $(addprefix stage-,$(LAYOUT_STAGES)) synth floorplan place flow-check equivalence early bench ci signoff negative floorplan-check clean
+
+# SYNTHESIS
+synth:
+	@test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL"; exit 1; }
+	@mkdir -p $(LOGS)
+	@if $(STAMP) check $(BUILD)/synth.stamp --in $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	        --text "$(SYNTH_VERSION) $(VT_FLAVOURS)" --out $(BUILD)/synth.v; then \
+	    echo "synth: inputs unchanged"; \
+	else \
+	    $(SYNTH_RUN) 2>&1 | tee $(LOGS)/synth.log; \
+	    $(STAMP) write $(BUILD)/synth.stamp --in $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk \
+	        --text "$(SYNTH_VERSION) $(VT_FLAVOURS)" --out $(BUILD)/synth.v; \
+	fi
+	$(PYTHON) scripts/cell_count.py $(BUILD)/synth.v --report $(BUILD)/synth_cells.txt
+
+# LAYOUT
+# stage-STAGE runs one layout stage after the one before it.
+previous := synth
+$(foreach stage,$(LAYOUT_STAGES),$(eval before_$(stage) := $(previous))$(eval previous := $(stage)))
+stage_prerequisite = $(if $(filter synth,$(before_$(1))),synth,stage-$(before_$(1)))
+stage_start = $(if $(filter synth,$(before_$(1))),$(BUILD)/synth.v,$(BUILD)/$(database_$(before_$(1))).odb)
+stage_inputs = $(FLOW_DIR)/$(1).tcl $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk $(call stage_start,$(1))
+stage_outputs = $(BUILD)/$(database_$(1)).odb $(BUILD)/$(database_$(1)).def
+
+.SECONDEXPANSION:
+$(addprefix stage-,$(LAYOUT_STAGES)): stage-%: $$(call stage_prerequisite,$$*)
+	@test -f $(FLOW_DIR)/$*.tcl || { echo "stage $*: $(FLOW_DIR)/$*.tcl does not exist"; exit 1; }
+	@if $(STAMP) check $(BUILD)/$*.stamp --in $(call stage_inputs,$*) --text "$(LAYOUT_VERSION)" \
+	        --out $(call stage_outputs,$*); then \
+	    echo "$*: inputs unchanged"; \
+	else \
+	    rm -f $(call stage_outputs,$*); \
+	    $(call LAYOUT_RUN,$*,$(FLOW_DIR)/$*.tcl,$(if $(filter synth,$(before_$*)),,$(call stage_start,$*)),$(BUILD)/$(database_$*)) \
+	        2>&1 | tee $(LOGS)/$*.log; \
+	    for file in $(call stage_outputs,$*); do \
+	        test -f $$file || { echo "stage $*: $$file was not written"; exit 1; }; \
+	    done; \
+	    $(STAMP) write $(BUILD)/$*.stamp --in $(call stage_inputs,$*) --text "$(LAYOUT_VERSION)" \
+	        --out $(call stage_outputs,$*); \
+	fi
+
+floorplan: stage-$(lastword $(FLOORPLAN_STAGES))
+
+# The placed netlist and the audit of both modes come from the last placement stage.
+AUDIT_INPUTS = $(PLACED).odb $(SDC_FILES) scripts/layout_audit.tcl tools/tools.mk
+place: stage-$(lastword $(PLACE_STAGES))
+	@if $(STAMP) check $(BUILD)/audit.stamp --in $(AUDIT_INPUTS) --text "$(LAYOUT_VERSION)" \
+	        --out $(BUILD)/placed.v $(BUILD)/audit_func.txt $(BUILD)/audit_shift.txt; then \
+	    echo "audit: inputs unchanged"; \
+	else \
+	    rm -f $(BUILD)/placed.v $(BUILD)/audit_*.txt; \
+	    $(call AUDIT_RUN,func,$(FUNC_SDC),$(PLACED).odb,$(BUILD)/audit_func.txt,$(BUILD)/placed.v) \
+	        2>&1 | tee $(LOGS)/audit_func.log; \
+	    $(call AUDIT_RUN,shift,$(SHIFT_SDC),$(PLACED).odb,$(BUILD)/audit_shift.txt,) \
+	        2>&1 | tee $(LOGS)/audit_shift.log; \
+	    $(STAMP) write $(BUILD)/audit.stamp --in $(AUDIT_INPUTS) --text "$(LAYOUT_VERSION)" \
+	        --out $(BUILD)/placed.v $(BUILD)/audit_func.txt $(BUILD)/audit_shift.txt; \
+	fi
+
+# CHECKS
+flow-check: place
+	$(PYTHON) scripts/cell_count.py $(BUILD)/placed.v --report $(BUILD)/placed_cells.txt
+	$(PYTHON) scripts/check_flow.py --patterns $(LOG_PATTERNS) \
+	    --audit $(BUILD)/audit_func.txt $(BUILD)/audit_shift.txt \
+	    --logs $(LOGS)/synth.log $(foreach stage,$(LAYOUT_STAGES),$(LOGS)/$(stage).log) $(LOGS)/audit_func.log $(LOGS)/audit_shift.log
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py --build $(BUILD) --def $(PLACED).def \
+	    --settings $(FLOW_DIR)/settings.tcl --netlist $(BUILD)/synth.v --platform $(PLATFORM_DIR)
+
+EQUIV_INPUTS = $(RTL_FILES) $(BUILD)/placed.v $(BUILD)/synth.v scripts/remove_port.py tools/tools.mk
+equivalence: place
+	@if $(STAMP) check $(BUILD)/equivalence.stamp --in $(EQUIV_INPUTS) --text "$(EQUIV_VERSION) $(SYNTH_VERSION)" \
+	        --out $(EQUIV_DIR)/report.json; then \
+	    echo "equivalence: inputs unchanged, the last proof stands"; \
+	else \
+	    rm -f $(BUILD)/equivalence.stamp; \
+	    ( $(call EQUIV_RUN,$(BUILD)/placed.v) ) 2>&1 | tee $(LOGS)/equivalence.log; \
+	    $(STAMP) write $(BUILD)/equivalence.stamp --in $(EQUIV_INPUTS) --text "$(EQUIV_VERSION) $(SYNTH_VERSION)" \
+	        --out $(EQUIV_DIR)/report.json; \
+	fi
+
+early: place
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED).def
+
+# The bench checks that CI runs; mutants join once the bench passes.
+BENCH_CHECKS := lock,design,bench
+bench:
+	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+
+# NEGATIVE CASES
+# Each own check must fail on its bad input, for the reason that it gives.
+NEGATIVE := $(BUILD)/negative
+EXPECT := $(PYTHON) scripts/expect_failure.py
+CHECK_FLOW := $(PYTHON) scripts/check_flow.py --patterns $(LOG_PATTERNS)
+negative: place
+	@rm -rf $(NEGATIVE) && mkdir -p $(NEGATIVE)
+	@$(call LAYOUT_SCRIPT,tests/cases/break_layout.tcl,$(PLACED).odb,$(NEGATIVE)/broken.odb) > $(NEGATIVE)/break.log 2>&1
+	@$(call AUDIT_RUN,func,tests/cases/func_unmatched.sdc,$(NEGATIVE)/broken.odb,$(NEGATIVE)/audit_func.txt,) \
+	    > $(NEGATIVE)/audit_func.log 2>&1 || true
+	@missed=0; \
+	$(EXPECT) --expect "SLVT share" -- $(PYTHON) scripts/cell_count.py tests/cases/netlist_slvt_heavy.v || missed=1; \
+	$(EXPECT) --expect "no scan twin" -- $(PYTHON) scripts/cell_count.py tests/cases/netlist_unscannable.v || missed=1; \
+	$(EXPECT) --expect "unconstrained_endpoints 12" --expect "illegal_macros 1" \
+	    -- $(CHECK_FLOW) --audit tests/cases/flow_bad/audit_counts.txt --logs tests/cases/flow_bad/clean.log || missed=1; \
+	$(EXPECT) --expect "no figure for illegal_macros" --expect "no figure for unconnected_supplies" \
+	    -- $(CHECK_FLOW) --audit tests/cases/flow_bad/audit_truncated.txt --logs tests/cases/flow_bad/clean.log || missed=1; \
+	$(EXPECT) --expect "audit did not run" \
+	    -- $(CHECK_FLOW) --audit $(NEGATIVE)/absent.txt --logs tests/cases/flow_bad/clean.log || missed=1; \
+	$(EXPECT) --expect "unmatched_name: .WARNING STA" --expect "unmatched_name: Warning: .SDC-002" \
+	    -- $(CHECK_FLOW) --audit tests/cases/flow_bad/audit_clean.txt \
+	    --logs tools/log_excerpts/unmatched_port.log tools/log_excerpts/unmatched_port_synthesis.log || missed=1; \
+	$(EXPECT) --expect "unmatched_names [1-9]" --expect "unconstrained_endpoints [1-9]" \
+	    --expect "illegal_macros [1-9]" --expect "unconnected_supplies [1-9]" \
+	    -- $(CHECK_FLOW) --audit $(NEGATIVE)/audit_func.txt --logs $(NEGATIVE)/audit_func.log || missed=1; \
+	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_floorplan_cases.sh || missed=1; \
+	exit $$missed
+
+# CI
+CI_STEPS := bench synth floorplan place flow-check equivalence early floorplan-check negative
+ci:
+	@passed=0; failed=0; summary=""; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    summary="$$summary$$(printf '%-16s %-7s %5d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
+	done; \
+	printf "\n$$summary"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff:
+	@echo "signoff: the clock tree, routing and GDS stages are not in the flow yet, so there is no routed database to sign off"
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,39 @@
+include = "signoff/tonsberg_sch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tonsberg_sch/synth.v"
+def = "build/tonsberg_sch/final.def"
+gds = "build/tonsberg_sch/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# The ring's own ports (ring_rst_n, ring_in, ring_shift, ring_capture, ring_update and
+# ring_out) are timed on ring_clk with input and output delays and reach only ring_clk
+# registers, so they are no asynchronous inputs and need no entry.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cr.update_request", "u_cr.capture_request", "u_cr.update_acknowledge", "u_cr.capture_acknowledge"]
+reason = "four-phase handshakes of the ring: each request leaves ring_clk and each acknowledge leaves clk through a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cr.update_held", "u_cr.snapshot_config", "u_cr.snapshot_counter*"]
+reason = "the held configuration and the counter snapshot stay stable while their request or acknowledge is up, and are loaded only through clock gates that the synchronized handshake opens"
