@@ -391,29 +391,29 @@ These figures are the plan's estimates. The outline is fixed at RTL freeze from 
 Measured at first synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The first synthesis of the whole block (run r01 in runs/) came out at nearly twice the planned cell count. The dispatch side alone is larger than the plan's whole block, mostly in the per-line and per-read-cycle state, the four parallel D3a searches, the use-line table's sixteen read ports and the predictor. The outline below follows the measured area, and it stays open until RTL freeze.
+
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - measured
    * - ``BYPASS_DEPTH`` chosen
-     -
-   * - standard cells
-     -
+     - 1
+   * - standard cells at synthesis
+     - 85,643 (84,525 logic, 1,089 buffers, 19 ties, 10 macros)
    * - flops on ``clk`` / on ``ring_clk``
-     -
-   * - standard-cell area (um2)
-     -
+     - 11,408 / 133
+   * - standard-cell area at synthesis (um2)
+     - 11,693, plus 2,293 for the ten macros
+   * - cells after placement, with scan, taps and repair buffers
+     - 97,684 (run r02)
    * - cells with four or more inputs (padded)
-     -
-   * - cell area of ``lc_``, ``ba_``, ``sr_``, ``iw_`` and ``cr_`` (um2)
-     -
-   * - cell area of ``rr_`` (um2)
-     -
-   * - core area at 46% (um2)
-     -
+     - 51,398 (run r02)
+   * - core at 46% of the synthesized area (um2)
+     - 30,551
    * - outline, width x height (um)
-     -
+     - core 247.05 x 123.66, die 249.21 x 125.82
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -517,19 +517,21 @@ Size driver
      - bypass stage flops
      - fits the height budget
      - cells, plan estimate
-     - cells, measured
+     - cells, measured (run r01)
    * - 1
      - 384
      - yes
      - about 46,000
-     - to be measured
+     - 85,643
    * - 2
      - 768
      - yes
      - about 48,000
-     - to be measured
+     - 88,600
    * - 3
      - 1,152
      - no
      - about 50,000
-     - to be measured
+     - 93,657
+
+Each step costs 3,000 to 5,000 cells, not the planned 2,000, because each stage adds six 64-bit sources to every one of the twelve operand multiplexers. Every depth is far above 48,000, so depth 1 comes nearest and is taken. Its band (768 wires, 42 um) is the easiest to fit, and run r02 shows no global-route overflow with it. The cost is performance: a bypass source must read exactly in its producer's use line, so a consumer that a conflict pushes off that line waits for the bank at use line + 3.

@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS in mode ``func`` with 5% derates and 40 ps setup uncertainty. Before the clock tree it uses ideal clocks, so hold is not judged there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - decided
+   * - r01
+     - 2af3b39
+     - synthesis at depths 1, 2 and 3
+     - (estimate only)
+     - (estimate only)
+     - not judged
+     - n/a
+     - n/a
+     - 13,986 at depth 1, cells and macros
+     - ``BYPASS_DEPTH`` 1
+   * - r02
+     - 606ec90
+     - global placement, stitched scan, global route
+     - 0 (worst +22.4)
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 15,709 placed, 51% of the core
+     - the floorplan holds at depth 1; dispatch paths within the period
+   * - r03
+     - 0fca1ba
+     - testbench, 12 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - pre-read issue pass one cycle late, fixed in 2af3b39
+   * - r04
+     - 3883e9f
+     - mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the bench checks values and order but not schedule timing
