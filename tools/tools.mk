@@ -71,3 +71,29 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
 
 comma := ,
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
+
+# HAND-OFF VIEWS
+# The GDS of a DEF: $(1) the DEF, $(2) the GDS. KLayout puts the platform's cell layouts under
+# it. The register-file macro has no layout, so its cell keeps the LEF's pin shapes.
+GDS_MERGE_RUN = env DESIGN_NAME=$(DESIGN) DEF_FILE=$(1) GDS_OUT=$(2) \
+    LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef" \
+    GDS_FILES="$(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+    TECH_FILE=$(PLATFORM_DIR)/KLayout/asap7.lyt EMPTY_CELLS='fakeregfile_64x64' \
+    klayout -zz -r flow/merge_gds.py
+
+# The timing model of the final database at one corner: $(1) the corner, $(2) the database,
+# $(3) the folder of the views.
+TIMING_VIEW_RUN = env DESIGN_NAME=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+    FUNC_SDC=$(FUNC_SDC) CORNER=$(1) INPUT_DB=$(2) VIEWS_DIR=$(3) \
+    laypnr -threads $(THREADS) -no_splash -exit flow/views.tcl
+
+# The manufacturability report: $(1) the routed database, $(2) the report.
+MANUFACTURABILITY_RUN = env INPUT_DB=$(1) REPORT=$(2) CLOCK_PORTS="$(CLOCK_PORTS)" \
+    PLATFORM_DIR=$(PLATFORM_DIR) laypnr -threads $(THREADS) -no_splash -exit scripts/manufacturability.tcl
+
+# A picture of a DEF: $(1) the script, $(2) the DEF, $(3) the picture.
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(2) PICTURE_FILE=$(3) BUILD_DIR=$(BUILD) \
+    PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit $(1)
+
+# Procedures of the layout scripts that need the router's own commands.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
