@@ -55,9 +55,22 @@ database_place := 4_place
 database_scan_stitch := 5_scan_stitch
 database_detail_place := 6_placed
 PLACED := $(BUILD)/$(database_$(lastword $(LAYOUT_STAGES)))
-FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(LAYOUT_STAGES) picture)),$(wildcard $(FLOW_DIR)/*.tcl))
+
+# ROUTING STAGES
+# Outside CI: the clock tree, routing and the last repairs on the routed database, then the
+# final database and the hand-off views.
+ROUTE_STAGES := cts route eco
+database_cts := 7_cts
+database_route := 8_route
+database_eco := 9_eco
+ROUTED := $(BUILD)/$(database_$(lastword $(ROUTE_STAGES)))
+FINAL := $(BUILD)/final
+VIEWS := $(BUILD)/views
+FINISH_SCRIPTS := finish views picture_routed
+FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(ROUTE_STAGES) $(FINISH_SCRIPTS) picture)),$(wildcard $(FLOW_DIR)/*.tcl))
 
 include tools/tools.mk
+-include tools/checks.mk
 
 .PHONY: $(addprefix stage-,$(LAYOUT_STAGES)) synth floorplan place flow-check equivalence early bench ci signoff negative floorplan-check clean
 
@@ -78,14 +91,14 @@ synth:
 # LAYOUT
 # stage-STAGE runs one layout stage after the one before it.
 previous := synth
-$(foreach stage,$(LAYOUT_STAGES),$(eval before_$(stage) := $(previous))$(eval previous := $(stage)))
+$(foreach stage,$(LAYOUT_STAGES) $(ROUTE_STAGES),$(eval before_$(stage) := $(previous))$(eval previous := $(stage)))
 stage_prerequisite = $(if $(filter synth,$(before_$(1))),synth,stage-$(before_$(1)))
 stage_start = $(if $(filter synth,$(before_$(1))),$(BUILD)/synth.v,$(BUILD)/$(database_$(before_$(1))).odb)
 stage_inputs = $(FLOW_DIR)/$(1).tcl $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk $(call stage_start,$(1))
 stage_outputs = $(BUILD)/$(database_$(1)).odb $(BUILD)/$(database_$(1)).def
 
 .SECONDEXPANSION:
-$(addprefix stage-,$(LAYOUT_STAGES)): stage-%: $$(call stage_prerequisite,$$*)
+$(addprefix stage-,$(LAYOUT_STAGES) $(ROUTE_STAGES)): stage-%: $$(call stage_prerequisite,$$*)
 	@test -f $(FLOW_DIR)/$*.tcl || { echo "stage $*: $(FLOW_DIR)/$*.tcl does not exist"; exit 1; }
 	@if $(STAMP) check $(BUILD)/$*.stamp --in $(call stage_inputs,$*) --text "$(LAYOUT_VERSION)" \
 	        --out $(call stage_outputs,$*); then \
@@ -179,12 +192,14 @@ negative: place
 	exit $$missed
 
 # CI
+# The step loops call make by a name of their own, so that make -n only prints them.
+SUBMAKE := make
 CI_STEPS := bench synth floorplan place flow-check equivalence early floorplan-check negative
 ci:
 	@passed=0; failed=0; summary=""; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
+	    if $(SUBMAKE) --no-print-directory $$step; then result=passed; passed=$$((passed + 1)); \
 	    else result=FAILED; failed=$$((failed + 1)); fi; \
 	    summary="$$summary$$(printf '%-16s %-7s %5d s' $$step $$result $$(( $$(date +%s) - start )))\n"; \
 	done; \
@@ -192,9 +207,70 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-signoff:
-	@echo "signoff: the clock tree, routing and GDS stages are not in the flow yet, so there is no routed database to sign off"
-	@exit 1
+# ROUTING AND HAND-OFF
+.PHONY: $(addprefix stage-,$(ROUTE_STAGES)) route finish views manufacturability manufacturability-negative picture-routed
+route: stage-$(lastword $(ROUTE_STAGES))
+
+FINISH_INPUTS = $(ROUTED).odb $(FLOW_DIR)/finish.tcl $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk
+FINISH_OUTPUTS = $(FINAL).odb $(FINAL).def $(FINAL).v $(VIEWS)/$(DESIGN).raw.lef
+finish: route
+	@if $(STAMP) check $(BUILD)/finish.stamp --in $(FINISH_INPUTS) --text "$(LAYOUT_VERSION)" --out $(FINISH_OUTPUTS); then \
+	    echo "finish: inputs unchanged"; \
+	else \
+	    rm -f $(FINISH_OUTPUTS); \
+	    $(call LAYOUT_RUN,finish,$(FLOW_DIR)/finish.tcl,$(ROUTED).odb,$(FINAL)) 2>&1 | tee $(LOGS)/finish.log; \
+	    for file in $(FINISH_OUTPUTS); do test -f $$file || { echo "finish: $$file was not written"; exit 1; }; done; \
+	    $(STAMP) write $(BUILD)/finish.stamp --in $(FINISH_INPUTS) --text "$(LAYOUT_VERSION)" --out $(FINISH_OUTPUTS); \
+	fi
+
+# The GDS, the abstract with the reserved M7 tracks open, and one timing model a corner, each
+# corner in a session of its own.
+VIEW_CORNERS := slow fast
+views: finish
+	@mkdir -p $(VIEWS)
+	$(call GDS_MERGE_RUN,$(FINAL).def,$(FINAL).gds) 2>&1 | tee $(LOGS)/gds.log
+	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
+	$(PYTHON) scripts/abstract_lef.py --lef $(VIEWS)/$(DESIGN).raw.lef --def $(FINAL).def \
+	    --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) -o $(VIEWS)/$(DESIGN).lef
+	@for corner in $(VIEW_CORNERS); do \
+	    $(call TIMING_VIEW_RUN,$$corner,$(FINAL).odb,$(VIEWS)) 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	    test -f $(VIEWS)/$(DESIGN)_$$corner.lib || { echo "views: no timing model at $$corner"; exit 1; }; \
+	done
+	@ls -l $(VIEWS)
+
+# MANUFACTURABILITY
+# One report from the routed database: the reserved M7 tracks, the padding and the clock trunks.
+manufacturability: finish
+	$(call MANUFACTURABILITY_RUN,$(FINAL).odb,$(BUILD)/manufacturability.txt) 2>&1 | tee $(LOGS)/manufacturability.log
+
+# The check must fail on a copy of the routed database that breaks each rule once.
+manufacturability-negative: finish
+	@mkdir -p $(NEGATIVE)
+	$(call LAYOUT_SCRIPT,tests/cases/break_manufacturability.tcl,$(FINAL).odb,$(NEGATIVE)/unmanufacturable.odb) \
+	    > $(NEGATIVE)/break_manufacturability.log 2>&1
+	$(EXPECT) --expect "reserved_track_wires [1-9]" --expect "unpadded_cells [1-9]" --expect "low_trunk_segments [1-9]" \
+	    -- bash -c '$(call MANUFACTURABILITY_RUN,$(NEGATIVE)/unmanufacturable.odb,$(NEGATIVE)/manufacturability.txt)'
+
+picture-routed: finish
+	$(call PICTURE_RUN,$(FLOW_DIR)/picture_routed.tcl,$(FINAL).def,$(BUILD)/layout_routed.png)
+
+# SIGN-OFF
+# The whole flow to GDS, the sign-off command, then the project's own checks on the final
+# database. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := manufacturability manufacturability-negative scan-shift xcheck own-checks
+FINAL_CHECK_VARS = CHECK_STAGE= CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
+    CHECK_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef
+signoff: views picture-routed
+	@failed=0; summary=""; \
+	if signoff run $(CONFIG) -j $(THREADS); then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	summary="$$summary$$(printf '%-28s %s' signoff $$result)\n"; \
+	for step in $(SIGNOFF_CHECKS); do \
+	    if $(SUBMAKE) --no-print-directory $$step $(FINAL_CHECK_VARS); then result=passed; \
+	    else result=FAILED; failed=$$((failed + 1)); fi; \
+	    summary="$$summary$$(printf '%-28s %s' $$step $$result)\n"; \
+	done; \
+	printf "\n$$summary"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)

@@ -11,6 +11,7 @@ set build_dir [from_env BUILD_DIR build/tonsberg_sch]
 set platform_dir [from_env PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set netlist [from_env SYNTH_NETLIST $build_dir/synth.v]
 set func_sdc [from_env FUNC_SDC constraints/func.sdc]
+set shift_sdc [from_env SHIFT_SDC constraints/shift.sdc]
 set threads [from_env THREADS 4]
 
 # LIBRARIES
@@ -74,3 +75,29 @@ set scan_clocks {clk 16 ring_clk 1}         ;# clock, chains
 set scan_chain_max 650
 set scan_band 5.4                           ;# um per serpentine band of a chain
 set scan_port_buffer BUFx2_ASAP7_75t_L
+
+# CLOCK TREE
+set macro_pin_layer M4
+set clock_ports {clk ring_clk}
+set clock_gate_masters ICG*
+set repeater_masters {BUF* INV* HB*}
+set clock_skew_max 80                       ;# ps at the register clock pins
+set clock_skew_target 50                    ;# ps, the tree's own and repair's share
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_trunk_layers M6-M7                ;# nets above the last buffer level
+set clock_trunk_rule clock_trunk
+set clock_trunk_spacing *2
+set small_clock_buffer BUFx4_ASAP7_75t_L    ;# root of a clock that the builder leaves bare
+set repair_flavours_after_tree {LVT SLVT}
+set setup_margin 10                         ;# ps
+set hold_margin 10                          ;# ps, both modes
+
+# ROUTING
+set layer_adjustments {M2 0.20 M3 0.10 M4 0.10 M5 0.10 M6 0.10 M7 0.05}
+set physical_only_masters {FILLER*}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set detailed_route_time_limit 3600          ;# s, the route stops with what is left
+
+# MANUFACTURABILITY
+set trunk_pin_access 0.5                    ;# um around a trunk net's pins where lower layers may reach them

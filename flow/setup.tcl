@@ -27,6 +27,11 @@ if {[info exists input_stage]} {
     read_verilog $netlist
     link_design $design
 }
+# Once the tree stands, each mode has constraints of its own, and the functional mode is the
+# one that commands address.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_mode func
+}
 read_sdc $func_sdc
 
 # ROUTING LAYERS
@@ -81,4 +86,107 @@ proc pad_wide_cells {} {
 proc write_stage {name} {
     write_db [from_env OUTPUT_DB $::build_dir/$name.odb]
     write_def [from_env OUTPUT_DEF $::build_dir/$name.def]
+}
+
+# MODES
+# A second mode gets the scenes of both corners, with the libraries that the corners read.
+proc define_mode_scenes {mode} {
+    set lib_dir $::platform_dir/lib/NLDM
+    foreach {corner process} {slow SS fast FF} {
+        set files {}
+        foreach flavour $::vt_flavours {
+            foreach group {INVBUF SIMPLE AO OA} {
+                lappend files [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_*.lib.gz]
+            }
+            lappend files [glob $lib_dir/asap7sc7p5t_SEQ_${flavour}_${process}_nldm_*.lib]
+        }
+        lappend files $lib_dir/$::macro_master.lib
+        define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+    set_mode func
+}
+
+# CLOCK NETWORK
+proc is_repeater {master} {
+    foreach pattern $::repeater_masters {
+        if {[string match $pattern $master]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Walks each clock from its port through buffers, inverters and clock gates. A net that
+# reaches no register or macro clock pin lies above the last buffer level: a trunk.
+proc clock_trunk_nets {block ports} {
+    set trunks {}
+    set queue {}
+    foreach port $ports {
+        lappend queue [[$block findBTerm $port] getNet]
+    }
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set leaf 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal] && [[$term getMTerm] getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set repeater [is_repeater $master]
+            if {$repeater || [string match $::clock_gate_masters $master]} {
+                if {$repeater || [[$term getMTerm] getSigType] eq "CLOCK"} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                            lappend queue [$out getNet]
+                        }
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} {
+            lappend trunks $net
+        }
+    }
+    return $trunks
+}
+
+# REPORTS
+proc report_stage_timing {title} {
+    puts "TIMING $title"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    foreach name {slow fast shift_slow shift_fast} {
+        if {$name in [lmap scene [sta::scenes] {$scene name}]} {
+            report_checks -path_delay min -scenes $name -group_path_count 1 -format end
+            report_checks -path_delay max -scenes $name -group_path_count 1 -format end
+        }
+    }
+    report_clock_skew -clocks clk -scenes slow
+    report_clock_skew -clocks clk -scenes fast
+    report_design_area
+}
+
+proc report_vt_share {} {
+    set total 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isCore] || [string match $::physical_only_masters $master]} {
+            continue
+        }
+        incr total
+        if {[string match *_ASAP7_75t_SL $master]} {
+            incr slvt
+        }
+    }
+    puts [format "VT SHARE: %d SLVT of %d instances, %.1f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
 }

@@ -6,6 +6,12 @@ synth = "build/tonsberg_sch/synth.v"
 def = "build/tonsberg_sch/final.def"
 gds = "build/tonsberg_sch/final.gds"
 
+# The chip's bumps sit over the M9 straps, each rail's 50 um apart, VSS offset from VDD by half
+# the pitch in both directions. Each bump feeds the strap of its rail under it.
+[power]
+sources.VDD = [["M9", 23.68, 25.0], ["M9", 77.68, 25.0], ["M9", 120.88, 25.0], ["M9", 174.88, 25.0], ["M9", 228.88, 25.0], ["M9", 23.68, 75.0], ["M9", 77.68, 75.0], ["M9", 120.88, 75.0], ["M9", 174.88, 75.0], ["M9", 228.88, 75.0], ["M9", 23.68, 124.0], ["M9", 77.68, 124.0], ["M9", 120.88, 124.0], ["M9", 174.88, 124.0], ["M9", 228.88, 124.0]]
+sources.VSS = [["M9", 5.28, 50.0], ["M9", 48.48, 50.0], ["M9", 102.48, 50.0], ["M9", 145.68, 50.0], ["M9", 199.68, 50.0], ["M9", 242.88, 50.0], ["M9", 5.28, 100.0], ["M9", 48.48, 100.0], ["M9", 102.48, 100.0], ["M9", 145.68, 100.0], ["M9", 199.68, 100.0], ["M9", 242.88, 100.0]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

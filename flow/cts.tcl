@@ -1,0 +1,193 @@
+set input_stage 6_placed
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set padded [pad_wide_cells]
+
+# SLVT joins the repairs from here on, next to the LVT base.
+foreach flavour $repair_flavours_after_tree {
+    unset_dont_use [get_lib_cells *_ASAP7_75t_[string map {VT {}} $flavour]]
+}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# MACRO PIN ROWS
+# The register files' signal pins are M4 squares in one row, reached by a via from M5 each.
+# The via's M4 cover must sit on an M4 track, so a macro whose pin row lies between tracks
+# moves down onto the track below, by less than one pitch.
+set m4 [[ord::get_db_tech] findLayer $macro_pin_layer]
+set m4_origin [lindex [[$block findTrackGrid $m4] getGridY] 0]
+set m4_pitch [$m4 getPitchY]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+            set pin_y [[$term getBBox] yCenter]
+            break
+        }
+    }
+    set offset [expr {($pin_y - $m4_origin) % $m4_pitch}]
+    if {$offset != 0} {
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y - $offset}]
+        $inst setPlacementStatus $status
+        puts "MACRO PIN ROWS: [$inst getName] moved down by $offset database units"
+    }
+}
+
+# PORT PINS
+# A port pin on a horizontal layer must also sit on one of its tracks, or its first wire breaks
+# the layer's on-grid rule. Such pins move onto the nearest track.
+foreach port [$block getBTerms] {
+    foreach pin [$port getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+                continue
+            }
+            set grid [$block findTrackGrid $layer]
+            set origin [lindex [$grid getGridY] 0]
+            set pitch [$layer getPitchY]
+            set offset [expr {([$box yCenter] - $origin) % $pitch}]
+            if {$offset == 0} {
+                continue
+            }
+            set shift [expr {$offset > $pitch / 2 ? $pitch - $offset : -$offset}]
+            place_pin -pin_name [$port getName] -layer [$layer getName] \
+                -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter] + $shift) / $dbu}]] \
+                -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
+            puts "PORT PINS: [$port getName] moved by $shift database units"
+        }
+    }
+}
+
+# MACRO CLOCK PINS
+# The tree builder gives the register files a tree of their own, clocked well ahead of the
+# registers, which costs hold buffers on every macro input. Their clock pins leave the clock
+# net for the build. Each macro then gets a buffer of its own at the leaf level, fed by the
+# net that feeds the leaf buffer of its nearest register on the same clock.
+set macro_clock_pins {}
+set root_registers {}
+foreach clock_port [get_ports $clock_ports] {
+    set net [$block findNet [get_name $clock_port]]
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[[$inst getMaster] getName] eq $macro_master} {
+            dict lappend macro_clock_pins $inst $term
+        } elseif {[[$term getMTerm] getSigType] eq "CLOCK" && ![string match $clock_gate_masters [[$inst getMaster] getName]]} {
+            dict lappend root_registers [$net getName] $term
+        }
+    }
+}
+dict for {inst terms} $macro_clock_pins {
+    set macro_clock_net($inst) [[lindex $terms 0] getNet]
+    foreach term $terms {
+        $term disconnect
+    }
+}
+puts "MACRO CLOCK PINS: [dict size $macro_clock_pins] macros taken off the tree"
+
+# TREES
+# The tree is built against a skew target under the limit, since the builder otherwise spends
+# skew on setup, and routing adds some.
+set_cts_config -buf_list $clock_buffers -root_buf $clock_root_buffer
+clock_tree_synthesis -max_skew $clock_skew_target -apply_ndr none
+
+dict for {inst terms} $macro_clock_pins {
+    set x 0
+    set y 0
+    foreach term $terms {
+        set box [$term getBBox]
+        incr x [expr {[$box xCenter] / [llength $terms]}]
+        incr y [expr {[$box yCenter] / [llength $terms]}]
+    }
+    set nearest ""
+    foreach register [dict get $root_registers [$macro_clock_net($inst) getName]] {
+        set box [[$register getInst] getBBox]
+        set gap [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$nearest eq "" || $gap < $best} {
+            set nearest $register
+            set best $gap
+        }
+    }
+    set leaf_buffer [[[$nearest getNet] getFirstOutput] getInst]
+    set feed ""
+    foreach term [$leaf_buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set feed [$term getNet]
+        }
+    }
+    regsub -all {[^A-Za-z0-9]+} [$inst getName] _ name
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_buffer_$name]
+    set net [odb::dbNet_create $block clock_net_$name]
+    $net setSigType CLOCK
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            $term connect $feed
+        } elseif {[$term isOutputSignal]} {
+            $term connect $net
+        }
+    }
+    foreach term $terms {
+        $term connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "MACRO CLOCK PINS: [$inst getName] on [$buffer getName] from [$feed getName]"
+}
+detailed_placement
+
+# A clock with a handful of registers gets no tree from the builder, and sign-off wants one.
+foreach clock_port [get_ports $clock_ports] {
+    set net [$block findNet [get_name $clock_port]]
+    set buffered 0
+    foreach term [$net getITerms] {
+        if {[is_repeater [[[$term getInst] getMaster] getName]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell $small_clock_buffer -net [get_nets [$net getName]] \
+            -buffer_name [get_name $clock_port]_root -net_name [get_name $clock_port]_tree
+        puts "CLOCK ROOT: [get_name $clock_port] got a $small_clock_buffer"
+    }
+}
+
+# TRUNKS
+# Nets above the last buffer level route on M6 and M7 only, at double spacing.
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+create_ndr -name $clock_trunk_rule -spacing $clock_trunk_spacing
+set trunks [clock_trunk_nets $block $clock_ports]
+foreach net $trunks {
+    assign_ndr -ndr $clock_trunk_rule -net [$net getName]
+}
+puts "CLOCK TRUNKS: [llength $trunks] nets on $clock_trunk_layers"
+
+# PORT BUDGETS
+# The budgets count from the mean clock arrival, which the constraints find once the tree stands.
+set ::clock_tree_built 1
+set_mode func
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
+define_mode_scenes shift
+estimate_parasitics -placement
+report_stage_timing "after the tree"
+
+# REPAIR
+# Hold is repaired in both modes: the functional mode holds the scan enable low, so only the
+# shift mode times the scan paths.
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_stage_timing "after repair"
+report_vt_share
+
+write_stage 7_cts

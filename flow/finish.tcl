@@ -1,0 +1,43 @@
+set ::clock_tree_built 1
+set input_stage 9_eco
+source flow/setup.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+read_sdc -mode shift $shift_sdc
+define_mode_scenes shift
+
+# FINAL DATABASE
+write_stage final
+
+# NETLIST AND CONSTRAINTS
+set views [from_env VIEWS_DIR $build_dir/views]
+file mkdir $views
+write_verilog -remove_cells [get_lib_cells $physical_only_masters] $build_dir/final.v
+write_sdc -mode func $views/${design}_func.sdc
+write_sdc -mode shift $views/${design}_shift.sdc
+
+# PARASITICS
+# The platform has one set of extraction rules, so both corners get the same wires.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+foreach corner {slow fast} {
+    write_spef $views/${design}_$corner.spef
+}
+report_stage_timing "final"
+report_vt_share
+
+# ABSTRACT
+# The thin obstructions that keep the router off the reserved M7 tracks would close those
+# tracks in the abstract too. They go before it is written, and the abstract's own M7 blockage
+# is then redrawn around the reserved tracks.
+set reserved [$tech findLayer $reserved_layer]
+set dropped 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $reserved && [$box getDX] < [$reserved getWidth]} {
+        odb::dbObstruction_destroy $obstruction
+        incr dropped
+    }
+}
+puts "ABSTRACT: $dropped reserved-track obstructions dropped"
+write_abstract_lef -bloat_occupied_layers $views/$design.raw.lef
