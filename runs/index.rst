@@ -56,3 +56,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - n/a
      - n/a
      - the bench checks values and order but not schedule timing
+   * - r05
+     - 395d82b
+     - clock tree, route, finish; sign-off slack and electrical
+     - +76.9 (sign-off)
+     - 0
+     - +5.3 (sign-off)
+     - 6 tracks at global route
+     - 6,816
+     - 16,652 cells, 55% of the core
+     - macros must stand (R90 pin rows unroutable); port buffers kept through repair
