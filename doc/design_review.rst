@@ -1,7 +1,7 @@
 tonsberg-sch design review
 ==========================
 
-The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. A later change to the architecture gets the same review. The status column is updated as the covering tests and runs land.
+The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. The status column gives the covering run. A later change to the architecture gets the same review, and R12 is the first such.
 
 .. list-table::
    :header-rows: 1
@@ -18,64 +18,70 @@ The plan was reviewed before any design work, with only the requirements and the
      - serious
      - The lower bound includes the current active line plus the minimum slack and is evaluated again in every hold cycle. The minimum slack covers only D3b to D4 and the drain's read-ahead, which gives 3 lines.
      - testbench ``test=hold_drain`` (groups held 1 to 8 cycles with the drain running), and the RTL assertion that no slot write lands on a line already read for drain
-     - open
+     - passes (bench, run r03 after the fix)
    * - R2
      - The use-line table was written at the end of D3, and group G reads it at D1 while G-2 is still in D3. With active line 40, G-2's ``mul r5`` sits on line 60 (use line 65), and G's ``add r7 <- r5`` lands on 45, fifteen lines before its producer.
      - serious
      - Every source takes its producer's final use line, forwarded from every group not yet in the table (D2 by architectural register against the groups ahead, D3b against the group one ahead).
      - testbench ``test=producer_distance`` (producer 1 to 4 groups back)
-     - open
+     - passes (bench, run r03 after the fix)
    * - R3
      - A chain a, b, c, d in one group needs four serial searches (producer maximum, four-line state read out of 64, claim check, first fit), each about 1.1 ns at SS, so about 4 ns in D3 against a 1.25 ns period. Claims chain even between independent micro-ops.
      - serious
      - D3a searches for all four micro-ops in parallel against registered state, D3b accepts in order and holds from the first wrong assumption, and D1 precomputes the latency sums.
      - placed timing at SS on the dispatch paths (trial netlist run record in runs/)
-     - open
+     - closed: +22.4 ps at placement (r02), +76.9 ps at sign-off (r05)
    * - R4
      - Independent adds with two old sources need 8 bank reads per group. Six ports per read cycle then carry 3 micro-ops per cycle (2.4 G/s). Four loads off one base register take four lines.
      - serious
      - Sources with one tag in one read cycle share a claim and a read. The plan states the mix for 3.2 G/s (at most 1.5 distinct bank reads per micro-op), and the sustained workload uses it.
      - testbench ``test=workload`` (``FIGURE slot_uops_per_ns``) and ``test=same_base``
-     - open
+     - passes: 3.2 G/s in ``test=workload``, 4.00 a cycle in ``test=same_base`` (r03)
    * - R5
      - X reads tags 5 and 20 (both bank 0), claims lines 40 and 41 and sits on 41. Line 40's read is wasted, the pre-read takes line 41's claim and the issue takes line 42's from its owner, so both slip a cycle and replay their bypass consumers. If source B is ready first, the hold register (wired to operand A) swaps the operands.
      - serious
      - X sits on line L, pre-reads in read cycle L, issues in L+1 and counts its use line from L+1. The hold register can feed either operand.
      - testbench ``test=preread``
-     - open
+     - passes after the window fix of r03 (3 replays before, 0 after)
    * - R6
      - V writes p5 and is replayed. W (p20 <- p5, p9) and X (p30 <- p10, p20) are both in bank 0 on lane 0 and both need pre-reads. X pre-reads p10 first and takes lane 0's only hold register, then waits on W, which cannot pre-read. Eviction takes W, not X, and the lane deadlocks.
      - serious
      - A pre-read starts only when both sources are ready.
      - testbench ``test=deadlock`` with the watchdog
-     - open
+     - passes (bench ``test=preread`` and ``test=deadlock``, r03)
    * - R7
      - 16 entries wait on P, which is replayed to line A+20. Eviction frees 4, and they are placed again at A+5, which then holds 4. Lines up to A+4 pass, then A+5 needs 5 entries with 4 free and 12 stuck. The window is not full, so eviction never fires again.
      - serious
      - Eviction fires when the active line has not fitted and nothing has issued for 16 cycles, and goes on until the line fits.
      - testbench ``test=deadlock`` with the watchdog
-     - open
+     - passes (bench ``test=deadlock``, r03)
    * - R8
      - Lanes follow destination banks, so four random micro-ops share a lane in 72% of groups, and a line of eight on six lanes always does. The second micro-op on a lane selects a cycle late, its bank read lands on the next line's claim, and its bypass consumers replay.
      - serious
      - Each read cycle has six lane claims. A micro-op on line L reads in L or L+1 and claims its lane and ports there. Select is oldest first by claimed read cycle, and rename spreads a group's lanes where it can.
      - testbench ``test=lane_pack`` (eight micro-ops on three lanes in one line, replay counter read over the ring)
-     - open
+     - passes, 0 replays (r03)
    * - R9
      - Lane 0 issues a latency-4 load selected in cycle t and an independent latency-1 add selected in t+3. Both complete in t+8 on the lane's one writeback port, and nothing in the plan books writeback cycles.
      - serious
      - The lanes' contract allows one writeback per lane per cycle and a result later than t + L. The block is correct for any arrival time (scoreboard for bank sources, XBR check and replay for bypass sources).
      - the testbench's lane model delays colliding writebacks in every run, and every operand is checked against the register model
-     - open
+     - passes in every run (r03)
    * - R10
      - At depth 3 the crossbar needs about 1,540 broadcast wires, an 84 um band, which leaves 22 um of a 106 um outline for two macro rows and dispatch. Even at depth 2, standing macros need 63 + 28 + 28 = 119 um.
      - serious
      - The macros are turned R90, and the plan derives the height budget. A depth whose band cannot fit a 2:1 outline at 46% is replaced by the next depth down, with the reason recorded.
      - global-route congestion and overflow at the chosen depth (trial netlist run record in runs/)
-     - open
+     - closed at depth 1: no overflow at global route (r02); see R12 for the height with standing macros
    * - R11
      - 9,400 to 9,900 flops against 16 chains of 600.
      - minor
      - Chains balanced, at most 650 each.
      - scan shift simulation through every chain (first full pass)
+     - open: the shift simulation passes through all 17 chains, but the 16 clk chains hold 713 flops (r02)
+   * - R12
+     - Found at the first route (r05). The macros turned R90 put their 24 x 24 nm M4 pins at 96 nm pitch along a horizontal edge, and each pin then needs a via from M5 whose M4 cover breaks the M4 end-of-line and spacing rules: 6,816 router markers, all at the pin rows.
+     - serious
+     - The macros stand (R0 or MY), so each pin is reached on its own M4 track. The change was reviewed again with the requirements and the plan alone, which found five more cases: the macros' M4 supply stripes then run east-west, parallel to the M8 straps, so the straps over the macros must be vertical; pins of inner slot-row macros must not face a cell-free gap, so the slot macros stand in back-to-back pairs; the macro's y origin must sit on the 48 nm M4 grid; the blockage between banks must go, because the gaps grow to about 29 um; and two 32 um macro rows leave 17.6 um of height at depth 1, so depth 2 no longer fits.
+     - second layout pass (run record in runs/), its router marker count and the grid check
      - open
