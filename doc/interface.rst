@@ -300,6 +300,65 @@ Requests that meet
    * - ring reset during a ring handshake
      - the handshake is abandoned; the core configuration is either the old or the new one, never a mix
 
+Schedule
+--------
+
+The block places every micro-op on a schedule line and selects it in the read cycle of that line. The cycles in this section are those seen at the ports with ``BYPASS_DEPTH`` 1. A group is transferred in cycle ``c``, ``s`` is the effective ``min_slack``, and a micro-op issues in the cycle in which its ``iss_valid`` bit is high, four cycles after its selection.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - a micro-op on the first line it may take
+   * - ``c``
+     - its group is transferred
+   * - ``c + 3``
+     - the line is chosen, ``s`` lines past the active line
+   * - ``c + 3 + s``
+     - the line is read from the slot rows
+   * - ``c + 4 + s``
+     - the line enters the issue window
+   * - ``c + 5 + s``
+     - the micro-op is selected
+   * - ``c + 9 + s``
+     - ``iss_valid`` (``c + 12`` at the reset slack)
+
+No micro-op issues before ``c + s + 9``. In an idle block, with nothing in flight and no replay waiting, a micro-op whose sources were written back long before issues in exactly that cycle, unless it holds (below).
+
+A micro-op whose two sources are different registers of one bank pre-reads one of them in its line's read cycle and issues one cycle later. The pre-read starts only with both sources ready, so its line comes no earlier than the use line + 3 (below) of either source. Pre-reads of one lane may follow each other two lines apart, as their lane claims allow.
+
+The micro-ops of a group are placed together. One that meets an older micro-op of its group in a read cycle, on its lane or on a bank from which the two read different registers, holds with every younger micro-op of the group. They are searched again in the next cycle from a bound taken afresh, which in an idle block is two lines further on. In an idle block a micro-op therefore issues ``2h`` cycles after the earliest cycle, where ``h`` is the number of holds before it was placed, and a group that follows another directly issues ``1 + 2h`` cycles after it, where ``h`` counts the holds of the group ahead. Sources with one tag in one read cycle share one claim and one read, whether their micro-ops are in one group or not, and never hold.
+
+Dependent micro-ops
+~~~~~~~~~~~~~~~~~~~
+
+A producer that issues in cycle ``p`` with latency ``L`` and writes back in ``p + L`` has its use line ``L + 2`` read cycles after its own, so its value is ready for consumers that issue from ``p + L + 2``. Its bank holds the value for consumers that issue from ``p + L + 5``. At ``BYPASS_DEPTH`` 1 the two read cycles in between are served neither way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - consumer
+     - issues in
+   * - hinted bypass (``pred_enable`` 1 and its predictor entry says bypass), earliest issue ``c + s + 9`` not after ``p + L + 2``
+     - ``p + L + 2``
+   * - any other, including one whose lane or column is taken in the use line, with its lane and bank free from then on
+     - the later of ``c + s + 9`` and ``p + L + 5``
+   * - its bank source written back late, in ``W``
+     - ``W + 5`` at the earliest, exactly then if it is the oldest ready micro-op of its lane
+
+This holds for a producer in the same group as for one several groups back. Each lane has one claim per read cycle, and a line holds eight micro-ops, two in each of four columns. Slot ``k`` of a group takes column ``(k + r) mod 4``, where ``r`` advances by the number of micro-ops of each group placed before it. A consumer that finds its lane or its column taken in the use line therefore reads its bank.
+
+A source hinted bypass that is not in the bypass stage in its read cycle cancels the micro-op, which issues nothing then, counts one ``bypass_replays`` and is placed again with that source read from its bank. Every used operand is at least two cycles old, so a micro-op issues no earlier than two cycles after each of its sources is written back.
+
+A micro-op is never placed more than ``max_lead`` lines ahead of the active line. A consumer whose use line lies further ahead waits, with the younger micro-ops of its group and every later group, until the active line comes close enough, so a chain of consumers keeps the spacing of ``L + 2`` at any ``max_lead``.
+
+Claims and counters
+~~~~~~~~~~~~~~~~~~~
+
+Each read cycle has six lane claims and six bank-port claims, and every micro-op is selected in the read cycle it claimed. While every result is written back on time, no selection loses its bank port and no hinted source misses, so ``port_conflicts`` and ``bypass_replays`` do not count. A selection that loses its port goes back to waiting and can be selected again two cycles later, which moves its issue by two cycles.
+
+The bypass predictor has 512 two-bit counters, indexed by ``disp_pc_hash`` XOR the source (0 for A, 1 for B). Counters 2 and 3 hint bypass, and core reset sets every counter to 2. One outcome per cycle updates its counter: a hit, or a bank source that a bypass stage could have served, counts up, and a miss counts down. Nothing else changes a counter. A source whose misses are recorded one after another is therefore no longer hinted after at most two misses, and after one from reset. With ``pred_enable`` 0 no source is hinted and no bypass replay is counted.
+
 Throughput
 ----------
 

@@ -8,10 +8,19 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from tonsberg_model import (  # noqa: E402
-    ARCH_REGS, BANK_SIZE, CHECK_NO_REPLAY, LANES, MARK_WINDOW_END, MARK_WINDOW_START,
-    Check, Drain, Group, Idle, Load, Mark, MicroOp, Model, bank_of, encode)
+    ARCH_REGS, BANK_SIZE, CHECK_COUNTS, CHECK_NO_REPLAY, LANES, MARK_WINDOW_END, MARK_WINDOW_START,
+    TIMING_AFTER, TIMING_BANK, TIMING_BYPASS, TIMING_TRANSFER, TIMING_WRITEBACK, Check, Config, Drain, Group, Idle, Load, Mark, MicroOp,
+    Model, Reset, bank_of, encode)
 
 DEFAULT_SEED = 20261
+
+# CONFIGURATION WORDS
+CONFIG_RESET = 0x0607          # pred_enable 1, min_slack 3, max_lead 48
+CONFIG_NO_PREDICTOR = 0x0606
+
+# ISSUE TIMING
+# A micro-op that meets no claim issues this many cycles after its transfer at the reset slack.
+EARLIEST = 12
 
 
 class Builder:
@@ -30,6 +39,7 @@ class Builder:
         self.ops = None
         self.released = []
         self.reserved = set()
+        self.mapping_at = {}
 
     def reserve(self, tags):
         for tag in tags:
@@ -57,8 +67,10 @@ class Builder:
     def begin(self):
         self.ops = []
 
-    def op(self, dst=None, a=None, b=None, bank=None, tag=None, lane=None, latency=1, delay=0, pc=0):
-        op = MicroOp(latency=latency, extra_delay=delay, pc_hash=pc & 511)
+    def op(self, dst=None, a=None, b=None, bank=None, tag=None, lane=None, latency=1, delay=0, pc=0,
+           timing=0, reference=None, offset=0):
+        op = MicroOp(latency=latency, extra_delay=delay, pc_hash=pc & 511, timing=timing,
+                     reference=reference, offset=offset)
         if a is not None:
             op.src_a_arch, op.src_a_tag, op.src_a_used = a, self.mapping[a], True
         if b is not None:
@@ -84,10 +96,10 @@ class Builder:
             self.free[bank_of(tag)].append(tag)
         self.released = []
 
-    def group(self, specs):
+    def group(self, specs, timing=None):
         self.begin()
-        for spec in specs:
-            self.op(**spec)
+        for index, spec in enumerate(specs):
+            self.op(**spec, **(timing[index] if timing else {}))
         self.end()
 
     def bank(self, arch):
@@ -147,50 +159,278 @@ def hold_drain(rng):
 
 
 def producer_distance(rng):
-    # Producers write r16..r31 and fillers r8..r15; fillers read only r0..r7, which stay old.
+    # r0..r5 sit one in each bank and are never written. Each case starts from an idle block with
+    # a producer on lane P, its consumer on lane C and fillers on the other four lanes. Every
+    # micro-op reads the old register of its own lane's bank, so no claim meets another.
     build = Builder(rng)
     build.load_all(spread)
-    cold = list(range(8))
-    filler_targets = list(range(8, 16))
-    producer_targets = list(range(16, ARCH_REGS))
-    pc = 0
+    producers = list(range(6, 14))
+    consumers = list(range(14, 22))
+    fillers = list(range(22, ARCH_REGS))
+    counters = iter(range(512))
 
-    def filler(count, avoid_lanes=()):
-        nonlocal pc
-        banks = [bank for bank in range(LANES) if bank not in avoid_lanes]
-        specs = []
-        for _ in range(count):
-            specs.append(dict(dst=rng.choice(filler_targets), a=rng.choice(cold),
-                              b=rng.choice(cold) if rng.random() < 0.5 else None,
-                              bank=rng.choice(banks), latency=rng.randint(1, 4), pc=pc))
-            pc += 1
-        return specs
+    def filler(lane):
+        build.op(dst=rng.choice(fillers), a=lane, bank=lane, latency=rng.randint(1, 4), pc=rng.randrange(512),
+                 timing=TIMING_TRANSFER, offset=EARLIEST)
 
-    distances = [1, 2, 3, 4] * 7
-    rng.shuffle(distances)
-    for distance in distances:
-        producer = rng.choice(producer_targets)
-        latency = rng.choice([1, 2, 3, 4, 6, 8, 12, 15])
-        specs = filler(3)
-        position = rng.randrange(4)
-        specs.insert(position, dict(dst=producer, a=rng.choice(cold + producer_targets),
-                                    b=rng.choice(cold), latency=latency, pc=pc))
-        pc += 1
-        build.group(specs)
-        for _ in range(distance - 1):
-            build.group(filler(4))
-        specs = filler(3)
-        consumer = rng.choice([arch for arch in producer_targets if arch != producer])
-        second = rng.choice(cold + producer_targets)
-        if rng.random() < 0.5:
-            consumer_spec = dict(dst=consumer, a=producer, b=second, latency=rng.randint(1, 4), pc=pc)
-        else:
-            consumer_spec = dict(dst=consumer, a=second, b=producer, latency=rng.randint(1, 4), pc=pc)
-        pc += 1
-        specs.insert(rng.randrange(4), consumer_spec)
-        build.group(specs)
-        if rng.random() < 0.25:
-            build.program.append(Idle(rng.randint(1, 6)))
+    # With the predictor on, every consumer has a predictor entry of its own (index PC hash
+    # XOR source), fresh from reset.
+    def consumer(producer, lane, timing, latency, targets=consumers, side=None):
+        side = rng.randrange(2) if side is None else side
+        sides = [producer.dst_arch, lane] if side == 0 else [lane, producer.dst_arch]
+        pc = next(counters) ^ side if timing == TIMING_BYPASS else rng.randrange(512)
+        return build.op(dst=rng.choice(targets), a=sides[0], b=sides[1], bank=lane, latency=latency,
+                        pc=pc, timing=timing, reference=producer)
+
+    def case(distance, latency, timing, lead=None, slots=None, side=None):
+        # With lead, the producer is itself the consumer of a producer in slot 0 of its group,
+        # so its use line lies that far ahead of the first line. A later slot of the consumer's
+        # group may hold a consumer of the consumer, and a group of fillers follows, which issues
+        # a cycle after the group ahead of it only if no micro-op before it held.
+        producer_lane, consumer_lane = rng.sample(range(LANES), 2)
+        other = [lane for lane in range(LANES) if lane not in (producer_lane, consumer_lane)]
+        # A consumer whose first line falls between its use line and the use line + 3 moves
+        # off its bound, and a consumer of it in its own group then holds.
+        moves = timing == TIMING_BYPASS and not lead and latency + 2 < distance < latency + 5
+        grand = 0 if moves else 0.5
+        producer_slot = rng.randrange(3 if distance == 0 else 4)
+        if lead:
+            producer_slot = rng.randrange(1, 3 if distance == 0 else 4)
+        consumer_slot = rng.randrange(producer_slot + 1, 4) if distance == 0 else rng.randrange(4)
+        if slots:
+            producer_slot, consumer_slot = slots
+            grand = 1
+        build.begin()
+        lanes = rng.sample(other, 4)
+        for slot in range(4):
+            if lead and slot == 0:
+                first = build.op(dst=rng.choice(producers), a=lanes[0], bank=lanes[0], latency=lead,
+                                 pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+            elif slot == producer_slot and lead:
+                producer = consumer(first, producer_lane, timing, latency)
+            elif slot == producer_slot:
+                producer = build.op(dst=rng.choice(producers), a=producer_lane, bank=producer_lane,
+                                    latency=latency, pc=rng.randrange(512), timing=TIMING_TRANSFER,
+                                    offset=EARLIEST)
+            elif distance == 0 and slot == consumer_slot:
+                second = consumer(producer, consumer_lane, timing, rng.randint(1, 6), side=side)
+            elif distance == 0 and slot > consumer_slot and rng.random() < grand:
+                consumer(second, lanes[slot], timing, rng.randint(1, 4), fillers)
+            else:
+                filler(lanes[slot])
+        if distance > 0:
+            build.end()
+            for _ in range(distance - 1):
+                build.begin()
+                for lane in rng.sample(other, 4):
+                    filler(lane)
+                build.end()
+            build.begin()
+            lanes = rng.sample(other, 4)
+            for slot in range(4):
+                if slot == consumer_slot:
+                    second = consumer(producer, consumer_lane, timing, rng.randint(1, 6), side=side)
+                elif slot > consumer_slot and rng.random() < grand:
+                    consumer(second, lanes[slot], timing, rng.randint(1, 4), fillers)
+                else:
+                    filler(lanes[slot])
+        build.end()
+        build.begin()
+        for lane in rng.sample(other, 4):
+            filler(lane)
+        build.end()
+        build.program.append(Drain())
+
+    def lane_taken(latency, slot, side):
+        # Two consumers of one producer on one lane, a group apart. The first takes the lane in
+        # the use line, so the second, which can take the bypass only there, reads its bank
+        # three lines later. A few idle cycles first vary the line numbers.
+        build.program.append(Idle(rng.randint(1, 4)))
+        producer_lane, consumer_lane = rng.sample(range(LANES), 2)
+        other = [lane for lane in range(LANES) if lane not in (producer_lane, consumer_lane)]
+        build.begin()
+        lanes = rng.sample(other, 3)
+        producer = build.op(dst=rng.choice(producers), a=producer_lane, bank=producer_lane, latency=latency,
+                            pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        for lane in lanes:
+            filler(lane)
+        build.end()
+        for timing, slot in ((TIMING_BYPASS, rng.randrange(4)), (TIMING_BANK, slot)):
+            lanes = rng.sample(other, 3)
+            build.begin()
+            for position in range(4):
+                if position == slot:
+                    consumer(producer, consumer_lane, timing, rng.randint(1, 4), side=side)
+                else:
+                    filler(lanes.pop())
+            build.end()
+        build.program.append(Drain())
+
+    def column_full(latency, slot):
+        # Three groups in a row put a consumer of one producer in the same slot, so all three
+        # want one column of the use line. It holds two, and the third reads its bank.
+        producer_lane = rng.randrange(LANES)
+        other = [lane for lane in range(LANES) if lane != producer_lane]
+        consumer_lanes = rng.sample(other, 3)
+        build.begin()
+        producer_slot = rng.randrange(4)
+        lanes = rng.sample(other, 3)
+        for position in range(4):
+            if position == producer_slot:
+                producer = build.op(dst=rng.choice(producers), a=producer_lane, bank=producer_lane,
+                                    latency=latency, pc=rng.randrange(512), timing=TIMING_TRANSFER,
+                                    offset=EARLIEST)
+            else:
+                filler(lanes.pop())
+        build.end()
+        for lane, timing in zip(consumer_lanes, (TIMING_BYPASS, TIMING_BYPASS, TIMING_BANK)):
+            lanes = rng.sample([other_lane for other_lane in other if other_lane != lane], 3)
+            build.begin()
+            for position in range(4):
+                if position == slot:
+                    build.op(dst=rng.choice(consumers), a=producer.dst_arch, bank=lane,
+                             latency=rng.randint(1, 4), pc=next(counters), timing=timing, reference=producer)
+                else:
+                    filler(lanes.pop())
+            build.end()
+        build.program.append(Drain())
+
+    def column_ahead(latency, slot):
+        # P2's use line is two lines after P1's. Two consumers of P2 in a row fill one column
+        # of P2's use line. A consumer of P1 takes lane Y in P1's use line, so the next one on
+        # lane Y, in that same column, reads its bank three lines later; the line of that read
+        # cycle comes after the full one. The group before it holds three micro-ops when the
+        # column is its slot 0, so that slot 1 of the next group has the same column.
+        lane_p1, lane_p2, lane_a, lane_b, lane_y, spare = rng.sample(range(LANES), 6)
+        dst_p1, dst_p2 = rng.sample(producers, 2)
+        build.begin()
+        p1 = build.op(dst=dst_p1, a=lane_p1, bank=lane_p1, latency=latency,
+                      pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        p2 = build.op(dst=dst_p2, a=lane_p2, bank=lane_p2, latency=latency + 2,
+                      pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        filler(lane_a)
+        filler(lane_b)
+        build.end()
+
+        def column_consumer(lane):
+            build.op(dst=rng.choice(consumers), a=p2.dst_arch, bank=lane, latency=rng.randint(1, 4),
+                     pc=next(counters), timing=TIMING_BYPASS, reference=p2)
+
+        # fillers keep off the producers' lanes, so both results come back on time
+        build.begin()
+        lanes = [lane_b, lane_y, spare]
+        for position in range(4):
+            if position == slot:
+                column_consumer(lane_a)
+            else:
+                filler(lanes.pop())
+        build.end()
+        build.begin()
+        lanes = [lane_a, spare]
+        for position in range(4 if slot == 1 else 3):
+            if position == slot:
+                column_consumer(lane_b)
+            elif position == 2:
+                build.op(dst=rng.choice(consumers), a=p1.dst_arch, bank=lane_y, latency=rng.randint(1, 4),
+                         pc=next(counters), timing=TIMING_BYPASS, reference=p1)
+            else:
+                filler(lanes.pop())
+        build.end()
+        build.begin()
+        lanes = [lane_a, lane_b, spare]
+        for position in range(4):
+            if position == 1:
+                build.op(a=p1.dst_arch, lane=lane_y, pc=next(counters), timing=TIMING_BANK, reference=p1)
+            else:
+                filler(lanes.pop())
+        build.end()
+        build.program.append(Drain())
+
+    def port_lost(latency, delay):
+        # C reads P's result from its bank and waits for it, because P writes back late, in W.
+        # Z, placed later, reads the old register of P's bank, and its first line is selected in
+        # W + 1, with C (both would issue in W + 5). C is older and keeps the port. Z goes back
+        # to waiting and is selected two cycles later.
+        lane_p, lane_c, lane_z, spare_a, spare_b = rng.sample(range(LANES), 5)
+        build.begin()
+        p = build.op(dst=rng.choice(producers), a=lane_p, bank=lane_p, latency=latency, delay=delay,
+                     pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        build.end()
+        build.begin()
+        build.op(a=p.dst_arch, lane=lane_c, pc=rng.randrange(512), timing=TIMING_WRITEBACK, reference=p,
+                 offset=5)
+        build.end()
+        for _ in range(latency + delay + 3):
+            build.begin()
+            for lane in (spare_a, spare_b):
+                filler(lane)
+            build.end()
+        build.begin()
+        build.op(a=lane_p, lane=lane_z, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST + 2)
+        build.end()
+        build.program.append(Drain())
+
+    def chain(latencies, timing):
+        # One link per group slot and lane, continued by the first slot of the next group.
+        lanes = rng.sample(range(LANES), 4)
+        build.begin()
+        link = build.op(dst=rng.choice(producers), a=lanes[0], bank=lanes[0], latency=latencies[0],
+                        pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        for slot in range(1, len(latencies)):
+            if slot % 4 == 0:
+                build.end()
+                build.begin()
+            link = consumer(link, lanes[slot % 4], timing, latencies[slot])
+        build.end()
+        build.program.append(Drain())
+
+    # A core reset returns every predictor entry to weakly bypass, so the entries can be used again.
+    def fresh_entries():
+        nonlocal counters
+        build.program.append(Check(CHECK_COUNTS))
+        build.program.append(Reset(4))
+        counters = iter(range(512))
+
+    # producer 0 to 8 groups back, every slot and side, predictor entries fresh (weakly bypass)
+    for distance in list(range(9)) * 8:
+        case(distance, rng.choice([1, 1, 2, 3, 4, 6, 8, 12, 15]), TIMING_BYPASS)
+    for distance in list(range(4)) * 4:
+        case(distance, rng.randint(13, 15), TIMING_BYPASS, lead=rng.randint(13, 15))
+    for _ in range(8):
+        chain([rng.choice([1, 2, 4, 8, 15]) for _ in range(rng.randint(3, 6))], TIMING_BYPASS)
+    chain([15, 15, 15, 1], TIMING_BYPASS)
+    chain([15, 15, 1, 1, 1], TIMING_BYPASS)
+    fresh_entries()
+
+    # every slot and side of a consumer against every slot of a producer still in flight
+    for distance in (1, 2, 3):
+        for producer_slot in range(4):
+            for consumer_slot in range(4):
+                for side in range(2):
+                    case(distance, rng.choice([2, 4, 8, 12]), TIMING_BYPASS, slots=(producer_slot, consumer_slot),
+                         side=side)
+    fresh_entries()
+    for index in range(48):
+        lane_taken(rng.randint(3, 15), index % 4, index // 4 % 2)
+    for index in range(16):
+        column_full(rng.randint(4, 15), index % 4)
+    for index in range(16):
+        column_ahead(rng.randint(4, 12), index % 2)
+    build.program.append(Check(CHECK_COUNTS))
+
+    # the same with the predictor off, so every source reads its bank
+    build.program.append(Config(CONFIG_NO_PREDICTOR))
+    for distance in list(range(9)) * 3:
+        case(distance, rng.choice([1, 2, 3, 5, 9, 15]), TIMING_BANK)
+    for producer_slot, consumer_slot in [(0, 1), (0, 2), (1, 2)] * 4:
+        case(0, rng.choice([1, 2, 3, 5, 9, 15]), TIMING_BANK, slots=(producer_slot, consumer_slot))
+    for _ in range(4):
+        chain([rng.choice([1, 2, 4, 8]) for _ in range(rng.randint(3, 5))], TIMING_BANK)
+    build.program.append(Check(CHECK_COUNTS))
+    for _ in range(6):
+        port_lost(rng.randint(1, 6), rng.randint(5, 10))
+    build.program.append(Config(CONFIG_RESET))
+    build.program.append(Check(CHECK_COUNTS, conflicts=6))
     build.readout()
     return build.program
 
@@ -214,9 +454,195 @@ def same_base(rng):
             specs.append(dict(dst=targets[target % len(targets)], a=base, bank=banks[slot],
                               latency=4, pc=(index % 16) * 4 + slot))
             target += 1
-        build.group(specs)
+        build.group(specs, timing=[dict(timing=TIMING_TRANSFER, offset=EARLIEST)] * 4)
+    build.program.append(Check(CHECK_COUNTS))
+    claims(build, rng, list(range(0, 24)), list(range(24, ARCH_REGS)), 150)
+    build.program.append(Check(CHECK_COUNTS))
+    preread_stream(build, rng, list(range(0, 24)), list(range(24, ARCH_REGS)), 120)
+    build.program.append(Check(CHECK_COUNTS))
+    build.program.append(Config(CONFIG_NO_PREDICTOR))
+    for _ in range(3):
+        wide(build, rng, list(range(ARCH_REGS)))
+    build.program.append(Config(CONFIG_RESET))
+    build.program.append(Check(CHECK_COUNTS))
     build.readout()
     return build.program
+
+
+def wide(build, rng, targets):
+    # Producers without sources, whose results become readable from their banks on two
+    # consecutive read cycles, one producer per bank and cycle. The consumers read one
+    # producer each on six different lanes, so two cycles issue six micro-ops each. A third
+    # line of six would not fit the window beside the two. The predictor is off, so no
+    # consumer is hinted bypass.
+    build.program.append(Drain())
+    first_line, target = 0, 16
+    order = [(line, bank) for line in range(2) for bank in range(LANES)]
+    producers = {}
+    for group in range(0, len(order), 4):
+        build.begin()
+        for line, bank in order[group:group + 4]:
+            latency = target + line - 5 - (first_line + group // 4)
+            producers[(line, bank)] = build.op(dst=targets[len(producers)], bank=bank,
+                                               latency=latency, pc=rng.randrange(512),
+                                               timing=TIMING_TRANSFER, offset=EARLIEST)
+        build.end()
+    for group in range(0, len(order), 4):
+        build.begin()
+        for line, bank in order[group:group + 4]:
+            producer = producers[(line, bank)]
+            build.op(a=producer.dst_arch, lane=(bank + 1) % LANES, pc=rng.randrange(512),
+                     timing=TIMING_BANK, reference=producer)
+        build.end()
+
+
+def preread_stream(build, rng, old, scratch, groups):
+    # Full groups on four lanes, one group a cycle, each micro-op on its first line. Some read
+    # two registers of one bank and pre-read them, which claims the lane and the bank for the
+    # next read cycle too, so the next group keeps off both (lane_pack has a tag shared with
+    # an earlier group). A lane takes a new pre-read only
+    # three lines after its last one, because a lane holds one pre-read at a time. Two
+    # pre-reads at most in a group leave four lanes for the next.
+    build.program.append(Drain())
+    by_bank = {}
+    for arch in old:
+        by_bank.setdefault(build.bank(arch), []).append(arch)
+    carried_lanes, carried_reads = set(), {}
+    last_preread = {}
+    for line in range(groups):
+        lanes_taken, reads, held = set(carried_lanes), dict(carried_reads), set(carried_reads)
+        carried_lanes, carried_reads = set(), {}
+        lanes = rng.sample([lane for lane in range(LANES) if lane not in lanes_taken], 4)
+        build.begin()
+        for lane in lanes:
+            free_banks = [bank for bank in by_bank if bank not in reads and len(by_bank[bank]) > 1]
+            if (rng.random() < 0.4 and last_preread.get(lane, -9) <= line - 3 and free_banks
+                    and len(carried_lanes) < 2):
+                bank = rng.choice(free_banks)
+                a, b = rng.sample(by_bank[bank], 2)
+                reads[bank] = build.mapping[a]
+                carried_reads[bank] = build.mapping[b]
+                carried_lanes.add(lane)
+                last_preread[lane] = line
+                offset = EARLIEST + 1
+            else:
+                bank = rng.choice([bank for bank in by_bank if bank not in held])
+                if bank in reads:
+                    a = next(arch for arch in by_bank[bank] if build.mapping[arch] == reads[bank])
+                else:
+                    a = rng.choice(by_bank[bank])
+                    reads[bank] = build.mapping[a]
+                b = None
+                offset = EARLIEST
+            dst = rng.choice(scratch) if rng.random() < 0.5 else None
+            build.op(dst=dst, a=a, b=b, lane=lane, bank=lane, latency=rng.randint(1, 8), pc=rng.randrange(512),
+                     timing=TIMING_TRANSFER, offset=offset)
+        build.end()
+
+
+def claim_reads(op, build):
+    """Lane cycles and bank reads (cycle, bank, tag) of a micro-op, counted from its line.
+
+    Two sources of one bank with different tags take a pre-read: the lane in the line and the
+    next read cycle, source A in the line and source B one later.
+    """
+    tags = [build.mapping_at[id(op)][arch] for arch in op.sources]
+    if len(tags) == 2 and bank_of(tags[0]) == bank_of(tags[1]) and tags[0] != tags[1]:
+        return [0, 1], [(0, bank_of(tags[0]), tags[0]), (1, bank_of(tags[1]), tags[1])]
+    return [0], [(0, bank_of(tag), tag) for tag in tags]
+
+
+def claim_rounds(ops, build):
+    """D3b rounds of the micro-ops of one group placed from the same line on an empty schedule.
+
+    Each round accepts the micro-ops in order up to the first whose lane, or a bank read of
+    another tag in the same bank, meets an older one of the round in a read cycle. The rest
+    hold and are placed two lines further on (interface specification, Schedule).
+    """
+    rounds = []
+    remaining = list(ops)
+    number = 0
+    while remaining:
+        lanes = set()
+        reads = {}
+        taken = 0
+        for op in remaining:
+            cycles, op_reads = claim_reads(op, build)
+            clash = any((cycle, op.lane) in lanes for cycle in cycles)
+            clash |= any(reads.get((cycle, bank), tag) != tag for cycle, bank, tag in op_reads)
+            if clash:
+                break
+            lanes |= {(cycle, op.lane) for cycle in cycles}
+            for cycle, bank, tag in op_reads:
+                reads[(cycle, bank)] = tag
+            taken += 1
+        rounds += [number] * taken
+        remaining = remaining[taken:]
+        number += 1
+    return rounds
+
+
+def claims(build, rng, old, scratch, cases):
+    # Groups of micro-ops on old registers: lanes that repeat, sources that share a tag, and
+    # sources of one bank with different tags, in one micro-op (a pre-read) or in several.
+    # Destinations go to scratch registers, which no source reads. Up to three groups follow
+    # the first, so each waits in the dispatch pipeline while the one ahead of it holds. A
+    # pre-read claims the read cycle after its line, so it comes only in the last group, and
+    # one lane takes one pre-read (the preread case has pre-reads that follow on one lane).
+    for _ in range(cases):
+        build.program.append(Drain())
+        previous_first = None
+        previous_rounds = 0
+        groups = rng.randint(1, 4)
+        for group in range(groups):
+            count = rng.randint(1, 4)
+            ops = []
+            chosen = []
+            preread_lanes = set()
+            for slot in range(count):
+                roll = rng.random()
+                if chosen and roll < 0.3:
+                    a = rng.choice(chosen)
+                elif chosen and roll < 0.65:
+                    bank = build.bank(rng.choice(chosen))
+                    same = [arch for arch in old if build.bank(arch) == bank]
+                    a = rng.choice(same)
+                else:
+                    a = rng.choice(old)
+                b = None
+                if rng.random() < 0.4:
+                    preread = group == groups - 1 and rng.random() < 0.4
+                    others = [arch for arch in old
+                              if (arch != a and build.bank(arch) == build.bank(a)) == preread
+                              and (preread or arch == a or build.bank(arch) != build.bank(a))]
+                    b = rng.choice(others)
+                chosen += [a] + ([b] if b is not None else [])
+                lane = rng.choice([spec[2] for spec in ops]) if ops and rng.random() < 0.25 else rng.randrange(LANES)
+                if b is not None and a != b and build.bank(a) == build.bank(b):
+                    lanes = [lane] + [other for other in range(LANES) if other != lane]
+                    lane = next(other for other in lanes if other not in preread_lanes)
+                    preread_lanes.add(lane)
+                ops.append((a, b, lane))
+            build.begin()
+            made = []
+            for a, b, lane in ops:
+                dst = rng.choice(scratch) if rng.random() < 0.5 else None
+                op = build.op(dst=dst, a=a, b=b, lane=lane, bank=lane, latency=rng.randint(1, 15),
+                              pc=rng.randrange(512))
+                op.sources = [arch for arch in (a, b) if arch is not None]
+                build.mapping_at[id(op)] = dict(build.mapping)
+                made.append(op)
+            rounds = claim_rounds(made, build)
+            for op, number in zip(made, rounds):
+                issue = 2 * number + len(claim_reads(op, build)[0]) - 1
+                if previous_first is None:
+                    op.timing, op.offset = TIMING_TRANSFER, EARLIEST + issue
+                else:
+                    op.timing, op.reference = TIMING_AFTER, previous_first
+                    op.offset = 1 + 2 * previous_rounds + issue
+            previous_first = made[0]
+            previous_rounds = rounds[-1]
+            build.end()
 
 
 def preread(rng):
@@ -347,8 +773,178 @@ def lane_pack(rng):
                               bank=consumer_banks[4 * half + slot], latency=1, pc=8 + 4 * half + slot)
                          for slot in range(4)])
         build.program.append(Drain())
+    build.program.append(Check(CHECK_COUNTS))
+    read_cycle_claims(build, rng)
     build.readout()
     build.program.append(Check(CHECK_NO_REPLAY))
+    return build.program
+
+
+def read_cycle_claims(build, rng):
+    # Cases where a claim of a read cycle must hold in the window as the allocator made it.
+    # r0..r5 sit one in each bank, and r24..r29 are a second register in each bank.
+    old = {build.bank(arch): arch for arch in range(6)}
+    second = {build.bank(arch): arch for arch in range(24, 30)}
+    producers = list(range(8, 16))
+    scratch = list(range(16, 24))
+    counters = iter(range(256, 512))
+
+    # producers take the registers in turn, so two in flight never share one
+    def producer(lane, latency):
+        producers.append(producers.pop(0))
+        return build.op(dst=producers[0], bank=lane, latency=latency, pc=rng.randrange(512),
+                        timing=TIMING_TRANSFER, offset=EARLIEST)
+
+    def filler_group(lanes):
+        build.group([dict(lane=lane, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+                     for lane in lanes])
+
+    build.program.append(Config(CONFIG_NO_PREDICTOR))
+    for _ in range(3):
+        # Late read for a port: A and B read their producers from the banks in one read cycle,
+        # and B reads another register of the bank that A reads. B reads one cycle later, and
+        # must not be selected before then.
+        build.program.append(Drain())
+        lane_p1, lane_p2, lane_a, lane_b, bank = rng.sample(range(LANES), 5)
+        build.begin()
+        p1 = producer(lane_p1, 6)
+        p2 = producer(lane_p2, 6)
+        build.end()
+        build.begin()
+        first = build.op(a=p1.dst_arch, b=old[bank], lane=lane_a, pc=rng.randrange(512),
+                         timing=TIMING_BANK, reference=p1)
+        build.end()
+        build.begin()
+        build.op(a=p2.dst_arch, b=second[bank], lane=lane_b, pc=rng.randrange(512),
+                 timing=TIMING_AFTER, reference=first, offset=1)
+        build.end()
+
+    build.program.append(Drain())
+    build.program.append(Config(CONFIG_RESET))
+    build.program.append(Check(CHECK_COUNTS))
+
+    for _ in range(3):
+        # Pre-read on time: X reads an old register and the result of P, both in P's bank, and
+        # its first line comes two lines after P's use line, where P's result is not yet in the
+        # bank. Hinted bypass, P's result would need the use line itself, so X pre-reads, and
+        # its line must come no earlier than the use line + 3. Z, on X's lane two lines after
+        # X's first line, then keeps its own first line.
+        build.program.append(Drain())
+        lane_p, lane_x, spare_a, spare_b = rng.sample(range(LANES), 4)
+        latency = rng.randint(2, 6)
+        build.begin()
+        p = producer(lane_p, latency)
+        build.end()
+        for _ in range(latency + 3):
+            filler_group([spare_a, spare_b])
+        build.begin()
+        build.op(dst=rng.choice(scratch), a=old[lane_p], b=p.dst_arch, lane=lane_x, bank=lane_x,
+                 pc=next(counters) ^ 1, timing=TIMING_BANK, reference=p, offset=1)
+        build.end()
+        filler_group([spare_a, spare_b])
+        build.begin()
+        build.op(a=old[lane_x], lane=lane_x, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+        build.end()
+
+    for _ in range(3):
+        # Shared tag across groups: A and B, in consecutive groups, consume producers with one
+        # use line and both read the same old register. They share its read and both take the
+        # bypass.
+        build.program.append(Drain())
+        lane_p1, lane_p2, lane_a, lane_b, bank = rng.sample(range(LANES), 5)
+        latency = rng.randint(4, 10)
+        build.begin()
+        p1 = producer(lane_p1, latency)
+        p2 = producer(lane_p2, latency)
+        build.end()
+        for lane, source in ((lane_a, p1), (lane_b, p2)):
+            build.begin()
+            build.op(a=source.dst_arch, b=old[bank], lane=lane, pc=next(counters) ^ 0,
+                     timing=TIMING_BYPASS, reference=source)
+            build.end()
+
+    for _ in range(3):
+        # Two pre-reads on one lane in one group: the second holds and is placed two lines on,
+        # where its lane is free again.
+        build.program.append(Drain())
+        lane, other = rng.sample(range(LANES), 2)
+        bank_a, bank_b = rng.sample(range(LANES), 2)
+        build.begin()
+        build.op(a=old[bank_a], b=second[bank_a], lane=lane, pc=rng.randrange(512), timing=TIMING_TRANSFER,
+                 offset=EARLIEST + 1)
+        build.op(a=old[bank_b], b=second[bank_b], lane=lane, pc=rng.randrange(512), timing=TIMING_TRANSFER,
+                 offset=EARLIEST + 3)
+        build.end()
+    build.program.append(Drain())
+    build.program.append(Check(CHECK_COUNTS))
+
+
+def predictor_pairs(build, rng, counters, producers, spare=None):
+    # A producer without sources whose result comes twelve cycles late, and in the same group
+    # its consumer with a predictor entry of its own. Hinted bypass, the consumer misses once
+    # and is replayed. Read from its bank, it waits. Either way it issues five cycles after
+    # the writeback. Pairs go out three cycles apart, so no two outcomes share a cycle. A
+    # producer has no outcome, so the entry of its own PC hash (from spare, eight rows behind
+    # its consumer's) must stay as it was.
+    for index, counter in enumerate(counters):
+        if index == len(counters) // 2:
+            # one micro-op alone, so the consumers take the other half of the reorder indices
+            build.group([dict(lane=rng.randrange(LANES), pc=rng.randrange(512))])
+        consumer_lane = index % LANES
+        producer_lane = rng.choice([lane for lane in range(LANES) if lane != consumer_lane])
+        side = (index // LANES) % 2
+        build.begin()
+        producer = build.op(dst=rng.choice(producers), bank=producer_lane, latency=1, delay=12,
+                            pc=spare[(index - 8) % len(spare)] if spare else rng.randrange(512))
+        source = dict(a=producer.dst_arch) if side == 0 else dict(b=producer.dst_arch)
+        build.op(lane=consumer_lane, pc=counter ^ side, timing=TIMING_WRITEBACK, reference=producer,
+                 offset=5, **source)
+        build.end()
+        build.program.append(Idle(2))
+    build.program.append(Drain())
+
+
+def predictor_counters(rng, offset):
+    # One entry in each row of four, at every position in turn.
+    return [4 * row + (3 * row + row // 8 + offset) % 4 for row in range(128)]
+
+
+def predictor(rng):
+    # Training: every entry misses once and then says bank. With pred_enable off, entries
+    # that were never trained hint nothing either, and with it on again they are still fresh.
+    build = Builder(rng)
+    build.load_all(spread)
+    producers = list(range(6, ARCH_REGS))
+    trained = predictor_counters(rng, 0)
+    fresh = predictor_counters(rng, 2)
+    predictor_pairs(build, rng, trained, producers, fresh)
+    build.program.append(Check(CHECK_COUNTS, replays=len(trained)))
+    predictor_pairs(build, rng, trained, producers, fresh)
+    build.program.append(Check(CHECK_COUNTS))
+    build.program.append(Config(CONFIG_NO_PREDICTOR))
+    predictor_pairs(build, rng, fresh, producers, fresh)
+    build.program.append(Check(CHECK_COUNTS))
+    build.program.append(Config(CONFIG_RESET))
+    predictor_pairs(build, rng, fresh, producers, trained)
+    build.program.append(Check(CHECK_COUNTS, replays=len(fresh)))
+    build.program.append(Reset(4))
+    return build.program
+
+
+def predictor_reset(rng):
+    # A core reset returns every trained entry to weakly bypass. Two rounds of training come
+    # first, because two misses bring an entry to bank from any state.
+    build = Builder(rng)
+    build.load_all(spread)
+    producers = list(range(6, ARCH_REGS))
+    trained = predictor_counters(rng, 1)
+    predictor_pairs(build, rng, trained, producers)
+    build.program.append(Check(CHECK_COUNTS, replays=len(trained)))
+    predictor_pairs(build, rng, trained, producers)
+    build.program.append(Check(CHECK_COUNTS))
+    build.program.append(Reset(4))
+    predictor_pairs(build, rng, trained, producers)
+    build.program.append(Check(CHECK_COUNTS, replays=len(trained)))
     return build.program
 
 
@@ -359,6 +955,8 @@ CASES = {
     "preread": preread,
     "deadlock": deadlock,
     "lane_pack": lane_pack,
+    "predictor": predictor,
+    "predictor_reset": predictor_reset,
 }
 
 

@@ -43,6 +43,10 @@ class MicroOp:
     latency: int = 1
     pc_hash: int = 0
     extra_delay: int = 0   # cycles the testbench's lane adds to this result
+    timing: int = 0        # TIMING_* kind of the issue cycle the testbench expects
+    reference: object = None
+    offset: int = 0
+    index: int = -1        # position in the micro-op stream, set by Model.run
 
 
 @dataclass
@@ -70,6 +74,8 @@ class Drain:
 @dataclass
 class Check:
     kind: int
+    replays: int = 0
+    conflicts: int = 0
 
 
 @dataclass
@@ -77,8 +83,29 @@ class Mark:
     kind: int
 
 
+@dataclass
+class Config:
+    word: int
+
+
+@dataclass
+class Reset:
+    cycles: int
+
+
 # CHECK KINDS
+# CHECK_COUNTS gives the exact bypass replays and port conflicts since the previous check.
 CHECK_NO_REPLAY = 1
+CHECK_COUNTS = 2
+
+# TIMING KINDS
+# How the testbench derives the issue cycle of a micro-op (interface specification, Schedule).
+TIMING_NONE = 0
+TIMING_TRANSFER = 1    # own transfer cycle + offset
+TIMING_AFTER = 2       # issue of the reference + offset
+TIMING_BYPASS = 3      # consumer of the reference, hinted bypass where it can be
+TIMING_BANK = 4        # consumer of the reference that reads its bank
+TIMING_WRITEBACK = 5   # writeback of the reference + offset
 
 # MARK KINDS
 MARK_WINDOW_START = 1
@@ -165,6 +192,8 @@ class Model:
             if isinstance(item, Load):
                 self.load(item)
             elif isinstance(item, Group):
+                for position, op in enumerate(item.ops):
+                    op.index = self.seq + position
                 operands.extend(self.group(item))
         registers = {arch: self.values[tag] for arch, tag in self.mapping.items()}
         return Outcome(operands, registers, dict(self.values))
@@ -172,7 +201,7 @@ class Model:
 
 # FILE FORMAT
 # One 256-bit record a line for $readmemh. Field positions are shared with the testbench.
-KIND_END, KIND_LOAD, KIND_UOP, KIND_IDLE, KIND_DRAIN, KIND_CHECK, KIND_MARK = range(7)
+KIND_END, KIND_LOAD, KIND_UOP, KIND_IDLE, KIND_DRAIN, KIND_CHECK, KIND_MARK, KIND_CONFIG, KIND_RESET = range(9)
 
 FIELDS = {
     "kind": (252, 4),
@@ -190,9 +219,14 @@ FIELDS = {
     "latency": (198, 4),
     "pc_hash": (189, 9),
     "extra_delay": (181, 8),
+    "timing": (178, 3),
+    "reference": (170, 8),
+    "offset": (162, 8),
     "expect_a": (64, 64),
     "expect_b": (0, 64),
     "argument": (0, 16),
+    "replays": (16, 16),
+    "conflicts": (32, 16),
     "value": (0, 64),
 }
 
@@ -217,21 +251,32 @@ def encode(program, outcome):
         elif isinstance(item, Group):
             for index, op in enumerate(item.ops):
                 a, b = next(expected)
+                distance = 0
+                if op.timing in (TIMING_AFTER, TIMING_BYPASS, TIMING_BANK, TIMING_WRITEBACK):
+                    distance = op.index - op.reference.index
+                    if not 0 < distance < 256:
+                        raise ValueError(f"micro-op {op.index}: reference {distance} micro-ops back")
                 words.append(pack(
                     kind=KIND_UOP, last=int(index == len(item.ops) - 1),
                     src_a_arch=op.src_a_arch, src_a_tag=op.src_a_tag, src_a_used=int(op.src_a_used),
                     src_b_arch=op.src_b_arch, src_b_tag=op.src_b_tag, src_b_used=int(op.src_b_used),
                     dst_arch=op.dst_arch, dst_tag=op.dst_tag, dst_used=int(op.dst_used),
                     lane=op.lane, latency=op.latency, pc_hash=op.pc_hash,
-                    extra_delay=op.extra_delay, expect_a=a, expect_b=b))
+                    extra_delay=op.extra_delay, timing=op.timing, reference=distance, offset=op.offset,
+                    expect_a=a, expect_b=b))
         elif isinstance(item, Idle):
             words.append(pack(kind=KIND_IDLE, argument=item.cycles))
         elif isinstance(item, Drain):
             words.append(pack(kind=KIND_DRAIN))
         elif isinstance(item, Check):
-            words.append(pack(kind=KIND_CHECK, argument=item.kind))
+            words.append(pack(kind=KIND_CHECK, argument=item.kind, replays=item.replays,
+                              conflicts=item.conflicts))
         elif isinstance(item, Mark):
             words.append(pack(kind=KIND_MARK, argument=item.kind))
+        elif isinstance(item, Config):
+            words.append(pack(kind=KIND_CONFIG, argument=item.word))
+        elif isinstance(item, Reset):
+            words.append(pack(kind=KIND_RESET, argument=item.cycles))
         else:
             raise TypeError(item)
     words.append(pack(kind=KIND_END))

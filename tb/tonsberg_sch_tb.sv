@@ -11,7 +11,7 @@ module tonsberg_sch_tb;
   localparam int AREGS = 32;
   localparam int RING_BITS = 112;
   localparam int HISTORY = 4096;
-  localparam int PROGRAM_WORDS = 4096;
+  localparam int PROGRAM_WORDS = 8192;
   localparam int LANE_QUEUE = 64;
   localparam int RETIRE_WIDTH = 8;
   localparam int WATCHDOG_CYCLES = 2000;
@@ -42,11 +42,30 @@ module tonsberg_sch_tb;
   localparam int KIND_DRAIN = 4;
   localparam int KIND_CHECK = 5;
   localparam int KIND_MARK = 6;
+  localparam int KIND_CONFIG = 7;
+  localparam int KIND_RESET = 8;
   localparam int CHECK_NO_REPLAY = 1;
+  localparam int CHECK_COUNTS = 2;
   localparam int MARK_WINDOW_START = 1;
   localparam int MARK_WINDOW_END = 2;
 
   localparam logic [15:0] CONFIG_RESET = 16'h0607;   // pred_enable 1, min_slack 3, max_lead 48
+
+  // ISSUE TIMING
+  // Kinds shared with model/tonsberg_model.py. The rules are those of the Schedule section of
+  // the interface specification, at BYPASS_DEPTH 1.
+  localparam int TIMING_NONE = 0;
+  localparam int TIMING_TRANSFER = 1;
+  localparam int TIMING_AFTER = 2;
+  localparam int TIMING_BYPASS = 3;
+  localparam int TIMING_BANK = 4;
+  localparam int TIMING_WRITEBACK = 5;
+  localparam int PIPELINE_DEPTH = 4;        // select to iss_valid
+  localparam int SELECT_AFTER_TRANSFER = 5; // transfer to select on the first line, less min_slack
+  localparam int USE_OFFSET = 2;            // use line = read cycle + latency + 2
+  localparam int BANK_OFFSET = 3;           // a bank source is readable from its use line + 3
+  localparam int MIN_SLACK_FLOOR = 3;
+  localparam int SEQ_HISTORY = 1024;
 
   // DUT PORTS
   logic         clk;
@@ -232,6 +251,14 @@ module tonsberg_sch_tb;
   int          entry_discard_cycle [ROBS];
   int          entry_wb_cycle [ROBS];
   bit          entry_chain [ROBS];
+  int          entry_timing [ROBS];
+  int unsigned entry_timing_seq [ROBS];
+  int          entry_timing_offset [ROBS];
+
+  // micro-op history by sequence number, for timing references
+  int          seq_issue [SEQ_HISTORY];
+  int          seq_latency [SEQ_HISTORY];
+  int          seq_writeback [SEQ_HISTORY];
 
   // physical registers
   logic [63:0] reg_value [TAGS];
@@ -356,6 +383,14 @@ module tonsberg_sch_tb;
   int flush_multi_cycle;
   int flush_close_pair;
 
+  // timing checks
+  int timing_checks;
+  int timing_failures;
+  int timed_accepted;
+  int next_timing;
+  int unsigned next_timing_seq;
+  int next_timing_offset;
+
   // latency and burst measurements
   int latency_from;
   int latency_min;
@@ -365,6 +400,9 @@ module tonsberg_sch_tb;
   int chain_left;
   int chain_first_offer;
   int chain_last_accept;
+  int unsigned chain_previous_seq;
+  bit chain_previous_valid;
+  int chain_links;
 
   // program from a file
   logic [255:0] program_words [PROGRAM_WORDS];
@@ -372,6 +410,9 @@ module tonsberg_sch_tb;
   bit  file_done;
   int  check_request;
   bit  check_done;
+  logic [255:0] request_word;
+  int  file_replays;
+  int  file_conflicts;
   int  window_start_cycle;
   int  window_start_accepted;
   int  window_end_cycle;
@@ -503,6 +544,91 @@ module tonsberg_sch_tb;
     end
   endtask
 
+  // The effective minimum slack of the configuration the bench last wrote.
+  function automatic int slack_now();
+    int slack;
+    slack = int'(expected_config[4:1]);
+    return slack < MIN_SLACK_FLOOR ? MIN_SLACK_FLOOR : slack;
+  endfunction
+
+  // Issue timing: the earliest issue that any micro-op may have, and the exact cycle that a
+  // directed micro-op must have.
+  task automatic check_timing(input int k, input int lane, input int r);
+    int transfer;
+    int expected;
+    int reference;
+    string rule;
+    transfer = entry_accept_cycle[r];
+    if (k < transfer + MIN_SLACK_FLOOR + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH) begin
+      fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued %0d cycles after its transfer, below the minimum of %0d",
+                     k, lane, r, entry_seq[r], k - transfer, MIN_SLACK_FLOOR + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH));
+    end
+    if (entry_src_a_used[r] && reg_written[entry_src_a_tag[r]] && k < reg_wb_cycle[entry_src_a_tag[r]] + 2) begin
+      fail($sformatf("cycle %0d rob %0d seq %0d: issued %0d cycles after source A (tag %0d) was written back",
+                     k, r, entry_seq[r], k - reg_wb_cycle[entry_src_a_tag[r]], entry_src_a_tag[r]));
+    end
+    if (entry_src_b_used[r] && reg_written[entry_src_b_tag[r]] && k < reg_wb_cycle[entry_src_b_tag[r]] + 2) begin
+      fail($sformatf("cycle %0d rob %0d seq %0d: issued %0d cycles after source B (tag %0d) was written back",
+                     k, r, entry_seq[r], k - reg_wb_cycle[entry_src_b_tag[r]], entry_src_b_tag[r]));
+    end
+    if (entry_timing[r] == TIMING_NONE) begin
+      return;
+    end
+    reference = int'(entry_timing_seq[r] % SEQ_HISTORY);
+    if (entry_timing[r] != TIMING_TRANSFER && seq_issue[reference] < 0) begin
+      timing_checks++;
+      timing_failures++;
+      fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued before seq %0d, the micro-op its timing refers to",
+                     k, lane, r, entry_seq[r], entry_timing_seq[r]));
+      return;
+    end
+    case (entry_timing[r])
+      TIMING_TRANSFER: begin
+        expected = transfer + entry_timing_offset[r];
+        rule = "transfer";
+      end
+      TIMING_AFTER: begin
+        expected = seq_issue[reference] + entry_timing_offset[r];
+        rule = "after";
+      end
+      TIMING_BYPASS, TIMING_BANK: begin
+        int floor;
+        int use_line;
+        floor = transfer + slack_now() + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH;
+        use_line = seq_issue[reference] + seq_latency[reference] + USE_OFFSET;
+        if (entry_timing[r] == TIMING_BYPASS && floor <= use_line) begin
+          expected = use_line + entry_timing_offset[r];
+          rule = "bypass";
+        end else begin
+          expected = (floor > use_line + BANK_OFFSET ? floor : use_line + BANK_OFFSET) + entry_timing_offset[r];
+          rule = "bank";
+        end
+      end
+      TIMING_WRITEBACK: begin
+        if (seq_writeback[reference] < 0) begin
+          timing_checks++;
+          timing_failures++;
+          fail($sformatf("cycle %0d rob %0d seq %0d: issued before seq %0d wrote back", k, r, entry_seq[r], entry_timing_seq[r]));
+          return;
+        end
+        expected = seq_writeback[reference] + entry_timing_offset[r];
+        rule = "writeback";
+      end
+      default: begin
+        timing_checks++;
+        timing_failures++;
+        fail($sformatf("rob %0d: unknown timing kind %0d", r, entry_timing[r]));
+        return;
+      end
+    endcase
+    timing_checks++;
+    if (k != expected) begin
+      timing_failures++;
+      fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued in cycle %0d, the %s rule gives %0d (transfer %0d, reference seq %0d issued %0d)",
+                     k, lane, r, entry_seq[r], k, rule, expected, transfer, entry_timing_seq[r], seq_issue[reference]));
+    end
+  endtask
+
   task automatic take_issue(input int k, input int lane, input int r, input logic [63:0] seen_a,
                             input logic [63:0] seen_b);
     logic [63:0] a;
@@ -524,6 +650,8 @@ module tonsberg_sch_tb;
     end
     entry_state[r] = ISSUED;
     entry_issue_cycle[r] = k;
+    seq_issue[entry_seq[r] % SEQ_HISTORY] = k;
+    check_timing(k, lane, r);
     if (trace) begin
       $display("trace %0d: issue lane %0d rob %0d seq %0d (accepted in %0d)", k, lane, r, entry_seq[r], entry_accept_cycle[r]);
     end
@@ -608,6 +736,14 @@ module tonsberg_sch_tb;
     entry_has_expect[r] = 1'b0;
     entry_accept_cycle[r] = 0;
     entry_chain[r] = (mix == MIX_CHAIN);
+    entry_timing[r] = next_timing;
+    entry_timing_seq[r] = next_timing_seq;
+    entry_timing_offset[r] = next_timing_offset;
+    next_timing = TIMING_NONE;
+    next_timing_offset = 0;
+    seq_issue[seq_next % SEQ_HISTORY] = -1;
+    seq_latency[seq_next % SEQ_HISTORY] = latency;
+    seq_writeback[seq_next % SEQ_HISTORY] = -1;
     group_valid[slot] = 1'b1;
     group_rob[7*slot +: 7] = 7'(r);
     group_src_a_arch[5*slot +: 5] = 5'(a_used ? a_arch : 0);
@@ -799,6 +935,9 @@ module tonsberg_sch_tb;
       end
       roll = $urandom_range(99, 0);
       latency = roll < 55 ? 1 : roll < 90 ? $urandom_range(4, 2) : $urandom_range(8, 5);
+      // Every claim of this mix is free on the first line, so each micro-op issues at the earliest.
+      next_timing = TIMING_TRANSFER;
+      next_timing_offset = slack_now() + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH;
       add_op(a_arch, 1'b1, b_arch, b_used, dst_arch, dst_tag, dst_used, lanes[slot], latency, 0,
              (loop_position * 4 + slot) % 512);
     end
@@ -820,7 +959,15 @@ module tonsberg_sch_tb;
     end
     clear_group();
     chain_tag = take_tag(chain_lane);
-    add_op(31, 1'b1, 0, 1'b0, 31, chain_tag, 1'b1, chain_lane, 15, 0, 500);
+    if (chain_previous_valid) begin
+      next_timing = TIMING_BYPASS;
+      next_timing_seq = chain_previous_seq;
+    end
+    chain_previous_seq = seq_next;
+    chain_previous_valid = 1'b1;
+    // Each link has a predictor entry of its own, fresh since the last core reset.
+    add_op(31, 1'b1, 0, 1'b0, 31, chain_tag, 1'b1, chain_lane, 15, 0, 256 + chain_links);
+    chain_links++;
     for (int slot = 1; slot < 4; slot++) begin
       int lane;
       int dst_arch;
@@ -840,6 +987,8 @@ module tonsberg_sch_tb;
   // dispatch-to-issue time depends on the configuration alone.
   task automatic build_probe_group(input int n);
     int lane;
+    int a_arch;
+    int b_arch;
     if (probe_left == 0) begin
       return;
     end
@@ -847,9 +996,16 @@ module tonsberg_sch_tb;
     if (free_count[lane] == 0) begin
       return;
     end
+    // Two old sources of one bank with different tags would need a pre-read, a line later.
+    a_arch = $urandom_range(5, 0);
+    b_arch = $urandom_range(5, 0);
+    if (b_arch != a_arch && bank_of(spec_map[b_arch]) == bank_of(spec_map[a_arch])) begin
+      b_arch = a_arch;
+    end
     clear_group();
-    add_op($urandom_range(5, 0), 1'b1, $urandom_range(5, 0), 1'b1, 6 + next_hot, take_tag(lane), 1'b1, lane,
-           1, 0, 508);
+    next_timing = TIMING_TRANSFER;
+    next_timing_offset = slack_now() + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH;
+    add_op(a_arch, 1'b1, b_arch, 1'b1, 6 + next_hot, take_tag(lane), 1'b1, lane, 1, 0, 508);
     next_hot = (next_hot + 1) % (AREGS - 7);
     idle_until = n + 12;
     probe_left--;
@@ -910,6 +1066,9 @@ module tonsberg_sch_tb;
         reg_free[tags[j]] = 1'b0;
         reg_written[tags[j]] = 1'b0;
       end
+      next_timing = int'(word[180:178]);
+      next_timing_seq = seq_next - int'(word[177:170]);
+      next_timing_offset = int'(word[169:162]);
       add_op(a_arch, word[235], b_arch, word[220], int'(word[219:215]), tags[j], word[205],
              int'(word[204:202]), int'(word[201:198]), int'(word[188:181]), int'(word[197:189]));
       entry_has_expect[r] = 1'b1;
@@ -966,12 +1125,14 @@ module tonsberg_sch_tb;
           end
           program_counter++;
         end
-        KIND_CHECK: begin
+        KIND_CHECK, KIND_CONFIG, KIND_RESET: begin
+          // The sequencer carries these out with the block drained.
           if (check_done) begin
             check_done = 1'b0;
             program_counter++;
           end else begin
-            check_request = argument;
+            check_request = kind;
+            request_word = word;
             return;
           end
         end
@@ -1047,6 +1208,7 @@ module tonsberg_sch_tb;
           drive_wb_kind[lane] = WB_RESULT;
           entry_state[r] = DONE;
           entry_wb_cycle[r] = n;
+          seq_writeback[result_seq[lane][best] % SEQ_HISTORY] = n;
           if (result_ready[lane][best] < n) begin
             total_delayed_results++;
           end
@@ -1189,6 +1351,9 @@ module tonsberg_sch_tb;
         if (entry_state[r] == OFFERED && entry_seq[r] == group_seq + slot) begin
           entry_state[r] = ACCEPTED;
           entry_accept_cycle[r] = k;
+          if (entry_timing[r] != TIMING_NONE) begin
+            timed_accepted++;
+          end
           waiting_issue++;
           if (trace) begin
             $display("trace %0d: accept slot %0d rob %0d seq %0d lane %0d latency %0d sources %0d/%0d %0d/%0d destination %0d/%0d",
@@ -1605,6 +1770,7 @@ module tonsberg_sch_tb;
     chain_left = 16;
     chain_first_offer = -1;
     chain_last_accept = -1;
+    chain_previous_valid = 1'b0;
     gen_enable = 1'b1;
     while (chain_left > 0 || group_pending) begin
       @(negedge clk);
@@ -1639,6 +1805,12 @@ module tonsberg_sch_tb;
     $display("workload: %0d micro-ops accepted in %0d cycles (%0.2f a cycle)",
              total_accepted - start_accepted, window, real'(total_accepted - start_accepted) / real'(window));
     final_capture();
+
+    // Every result of this mix is on time and no read cycle needs more than its six ports.
+    if (ring_data[63:48] != 0 || ring_data[79:64] != 0) begin
+      fail($sformatf("workload: %0d bypass replays and %0d port conflicts, where the schedule gives none",
+                     ring_data[63:48], ring_data[79:64]));
+    end
   endtask
 
   task automatic test_random();
@@ -1676,6 +1848,7 @@ module tonsberg_sch_tb;
 
   task automatic test_core_reset();
     logic [15:0] updated;
+    program_phase("predictor_reset");
     idle_percent = 5;
     late_percent = 10;
     late_max = 8;
@@ -1790,14 +1963,16 @@ module tonsberg_sch_tb;
     int burst_lead8;
     int burst_lead56;
     int replays_before;
+    program_phase("predictor");
     idle_percent = 10;
     late_percent = 10;
     late_max = 8;
     probe_latency("slack 3", latency_slack3);
 
-    // predictor off and minimum slack 15, with the reserved bits set; exchanged while idle on
-    // both sides, so the replay count over the traffic between them is exact
-    ring_exchange(config_word(1'b0, 15, 56, 31), "exchange to predictor off, slack 15");
+    // predictor off, minimum slack 15 and maximum lead 10, which acts as 20, with the reserved
+    // bits set; exchanged while idle on both sides, so the replay count over the traffic
+    // between them is exact
+    ring_exchange(config_word(1'b0, 15, 10, 31), "exchange to predictor off, slack 15, lead 10");
     replays_before = int'(ring_data[63:48]);
     probe_latency("slack 15", latency_slack15);
     start_traffic(MIX_RANDOM);
@@ -1848,7 +2023,37 @@ module tonsberg_sch_tb;
     final_capture();
   endtask
 
-  task automatic test_from_file(input string name);
+  // A check record: the ring counters against the program's own counts since the last check.
+  task automatic file_check(input string name, input logic [255:0] word);
+    logic [RING_BITS-1:0] data;
+    int replays;
+    int conflicts;
+    ring_capture_read(data);
+    check_snapshot(data, ring_capture_cycle, $sformatf("%s check at record %0d", name, program_counter), 0);
+    replays = int'(data[63:48]) - file_replays;
+    conflicts = int'(data[79:64]) - file_conflicts;
+    case (int'(word[15:0]))
+      CHECK_NO_REPLAY: begin
+        if (replays != 0) begin
+          fail($sformatf("%s: %0d bypass replays where none may happen", name, replays));
+        end
+      end
+      CHECK_COUNTS: begin
+        $display("%s: %0d bypass replays and %0d port conflicts since the last check, %0d and %0d expected",
+                 name, replays, conflicts, word[31:16], word[47:32]);
+        if (replays != int'(word[31:16]) || conflicts != int'(word[47:32])) begin
+          fail($sformatf("%s check at record %0d: %0d bypass replays and %0d port conflicts, expected %0d and %0d",
+                         name, program_counter, replays, conflicts, word[31:16], word[47:32]));
+        end
+      end
+      default: fail($sformatf("%s: unknown check kind %0d", name, word[15:0]));
+    endcase
+    file_replays = int'(data[63:48]);
+    file_conflicts = int'(data[79:64]);
+  endtask
+
+  // Runs one program from tests/cases until the block has drained after its last record.
+  task automatic run_program(input string name);
     string path;
     path = {"tests/cases/", name, ".hex"};
     for (int i = 0; i < PROGRAM_WORDS; i++) begin
@@ -1864,18 +2069,40 @@ module tonsberg_sch_tb;
     while (!file_done) begin
       @(negedge clk);
       if (check_request != 0) begin
-        logic [RING_BITS-1:0] data;
         quiesce();
-        ring_capture_read(data);
-        check_snapshot(data, ring_capture_cycle, $sformatf("%s check at record %0d", name, program_counter), 0);
-        if (check_request == CHECK_NO_REPLAY && data[63:48] != 0) begin
-          fail($sformatf("%s: %0d bypass replays where none may happen", name, data[63:48]));
-        end
+        case (check_request)
+          KIND_CHECK: file_check(name, request_word);
+          KIND_CONFIG: ring_write(request_word[15:0]);
+          default: begin
+            reset_request = int'(request_word[15:0]);
+            wait_cycles(int'(request_word[15:0]) + 4);
+            expected_config = CONFIG_RESET;
+            file_replays = 0;
+            file_conflicts = 0;
+          end
+        endcase
         check_request = 0;
         check_done = 1'b1;
         gen_enable = 1'b1;
       end
     end
+    quiesce();
+  endtask
+
+  // A program at the start of a run of bench-made traffic, which then starts from fresh registers.
+  task automatic program_phase(input string name);
+    mix = MIX_FILE;
+    run_program(name);
+    gen_enable = 1'b0;
+    mix = MIX_RANDOM;
+    init_registers();
+    while (loads_outstanding != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic test_from_file(input string name);
+    run_program(name);
     if (window_end_cycle > window_start_cycle) begin
       real rate;
       rate = real'(window_end_accepted - window_start_accepted) / real'(window_end_cycle - window_start_cycle);
@@ -1992,6 +2219,9 @@ module tonsberg_sch_tb;
     chain_left = 0;
     chain_first_offer = -1;
     chain_last_accept = -1;
+    chain_previous_seq = 0;
+    chain_previous_valid = 1'b0;
+    chain_links = 0;
     program_counter = 0;
     file_done = 1'b0;
     check_request = 0;
@@ -2001,6 +2231,19 @@ module tonsberg_sch_tb;
     window_start_accepted = 0;
     window_end_accepted = 0;
     file_tag_waits = 0;
+    file_replays = 0;
+    file_conflicts = 0;
+    timing_checks = 0;
+    timing_failures = 0;
+    timed_accepted = 0;
+    next_timing = TIMING_NONE;
+    next_timing_seq = 0;
+    next_timing_offset = 0;
+    for (int i = 0; i < SEQ_HISTORY; i++) begin
+      seq_issue[i] = -1;
+      seq_latency[i] = 0;
+      seq_writeback[i] = -1;
+    end
     expected_config = CONFIG_RESET;
     config_known = 1'b1;
     ring_checks_on = 1'b0;
@@ -2042,7 +2285,7 @@ module tonsberg_sch_tb;
     end
     clear_group();
     case (test_name)
-      "workload", "random", "flush", "core_reset", "ring_reset", "ring_config": begin
+      "workload", "random", "flush", "ring_reset": begin
         mix = MIX_RANDOM;
         init_registers();
       end
@@ -2074,6 +2317,11 @@ module tonsberg_sch_tb;
     $display("%s: %0d cycles, %0d micro-ops accepted, %0d issued, %0d retired, %0d flush cycles, %0d core resets, %0d results delayed, %0d lane loads",
              test_name, cycle, total_accepted, total_issued_ops, total_retired, flushes, resets,
              total_delayed_results, total_spurious_loads);
+    $display("%s: %0d issue cycles checked against the schedule, %0d missed", test_name, timing_checks, timing_failures);
+    if (timing_checks != timed_accepted) begin
+      fail($sformatf("%s: %0d micro-ops with an expected issue cycle were accepted, %0d were checked",
+                     test_name, timed_accepted, timing_checks));
+    end
     $display("FIGURE cycles %0d", cycle);
     run_finished = 1'b1;
     if (errors == 0) begin
