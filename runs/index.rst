@@ -66,3 +66,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - 6,816
      - 16,652 cells, 55% of the core
      - macros must stand (R90 pin rows unroutable); port buffers kept through repair
+   * - r06
+     - fb0c5ab
+     - bench with schedule checks, mutants and coverage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 27 of 30 and 17 of 20; four schedule findings of the design open
