@@ -12,10 +12,12 @@ module ba_ahead_claims
   input  logic [LANE_W-1:0] ahead_lane [GROUP],
   input  logic [1:0]        ahead_claim [GROUP],
   input  logic [LANE_W-1:0] ahead_bank [GROUP][2],
+  input  logic [TAG_W-1:0]  ahead_tag [GROUP][2],
   input  logic [5:0]        index,
   input  logic [1:0]        column,
   input  logic [LANE_W-1:0] lane,
   input  logic [LANE_W-1:0] bank [2],
+  input  logic [TAG_W-1:0]  tag [2],
   output logic [3:0]        low_taken,
   output logic [3:0]        high_taken,
   output logic [4:0]        lane_taken,
@@ -37,6 +39,7 @@ module ba_ahead_claims
   end
 
   // WINDOW BITS
+  // A claim of the same tag is shared, so only a different word of the bank takes the port.
   always_comb begin
     low_taken = '0;
     high_taken = '0;
@@ -57,10 +60,12 @@ module ba_ahead_claims
           end
         end
         for (int s = 0; s < 2; s++) begin
-          if (ahead_valid[j] && ahead_claim[j][0] && ahead_bank[j][0] == bank[s] && first_read_at[j] == 6'(r)) begin
+          if (ahead_valid[j] && ahead_claim[j][0] && ahead_bank[j][0] == bank[s] && ahead_tag[j][0] != tag[s]
+              && first_read_at[j] == 6'(r)) begin
             port_taken[s][r] = 1'b1;
           end
-          if (ahead_valid[j] && ahead_claim[j][1] && ahead_bank[j][1] == bank[s] && read_at[j] == 6'(r)) begin
+          if (ahead_valid[j] && ahead_claim[j][1] && ahead_bank[j][1] == bank[s] && ahead_tag[j][1] != tag[s]
+              && read_at[j] == 6'(r)) begin
             port_taken[s][r] = 1'b1;
           end
         end

@@ -288,6 +288,7 @@ module ba_allocator
   logic [LANE_W-1:0] ahead_lane [GROUP];
   logic [1:0]        ahead_claim [GROUP];
   logic [LANE_W-1:0] ahead_bank [GROUP][2];
+  logic [TAG_W-1:0]  ahead_tag [GROUP][2];
 
   // The group in D3b is searched against as if all of it were accepted: if it is not, this search is
   // thrown away and the remainder goes first.
@@ -304,6 +305,8 @@ module ba_allocator
       ahead_claim[j] = d3_result[j].claim;
       ahead_bank[j][0] = d3_uop[j].tag_a[TAG_W-1:6];
       ahead_bank[j][1] = d3_uop[j].tag_b[TAG_W-1:6];
+      ahead_tag[j][0] = d3_uop[j].tag_a;
+      ahead_tag[j][1] = d3_uop[j].tag_b;
     end
   end
 
@@ -312,6 +315,7 @@ module ba_allocator
   for (genvar k = 0; k < GROUP; k++) begin : g_search
     logic [5:0]        index;
     logic [LANE_W-1:0] bank [2];
+    logic [TAG_W-1:0]  tag [2];
     logic signed [3:0] distance [2];
     logic              pair_conflict;
     logic              same_tag;
@@ -328,6 +332,8 @@ module ba_allocator
     assign index = active_line[5:0] + in_uop[k].bound[5:0];
     assign bank[0] = in_uop[k].tag_a[TAG_W-1:6];
     assign bank[1] = in_uop[k].tag_b[TAG_W-1:6];
+    assign tag[0] = in_uop[k].tag_a;
+    assign tag[1] = in_uop[k].tag_b;
     assign pair_conflict = (in_uop[k].used == 2'b11) & (bank[0] == bank[1]) & (in_uop[k].tag_a != in_uop[k].tag_b);
     assign same_tag = (in_uop[k].used == 2'b11) & (in_uop[k].tag_a == in_uop[k].tag_b);
 
@@ -383,10 +389,12 @@ module ba_allocator
       .ahead_lane        (ahead_lane),
       .ahead_claim       (ahead_claim),
       .ahead_bank        (ahead_bank),
+      .ahead_tag         (ahead_tag),
       .index             (index),
       .column            (in_uop[k].column),
       .lane              (in_uop[k].lane),
       .bank              (bank),
+      .tag               (tag),
       .low_taken         (ahead_low),
       .high_taken        (ahead_high),
       .lane_taken        (ahead_lane_taken),

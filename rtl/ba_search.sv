@@ -71,7 +71,7 @@ module ba_search
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       line_fit[l] = ~(low_taken[l] & high_taken[l]) & (9'(bound) + 9'(l) <= 9'(max_lead));
-      preread_fit[l] = needs_preread[l+1] & ready[1][l+1] & (gap[0][l] >= 5'sd3)
+      preread_fit[l] = needs_preread[l+1] & (gap[0][l] >= 5'sd3) & (gap[1][l] >= 5'sd3)
                      & ~lane_taken[l] & ~lane_taken[l+1] & ~port_a_taken[l] & ~port_b_taken[l+1];
       option_fit[2*l] = valid & line_fit[l] & ~needs_preread[l] & normal_fit[l];
       option_fit[2*l+1] = valid & line_fit[l] & (needs_preread[l+1] ? preread_fit[l] : normal_fit[l+1]);

@@ -60,6 +60,7 @@ module iw_window
   slot_t             entry_slot [WINDOW];
   logic [LINE_W-1:0] entry_age [WINDOW];
   logic [WINDOW-1:0] entry_needs_preread;      // two bank sources in one bank, needs a pre-read pass
+  logic [WINDOW-1:0] entry_wait;       // placed to read one line late, not selectable in its line's read cycle
 
   // Bit pair_index(i, j) is set when entry i is older than entry j.
   logic [PAIRS-1:0]  older_bits;
@@ -251,6 +252,7 @@ module iw_window
   logic [WINDOW-1:0] preread_flight;   // pre-read pass in PRT
   logic [WINDOW-1:0] issue_pass_request;
   logic [LANES-1:0]  lane_busy;        // a pre-read is outstanding in the lane
+  logic [LANES-1:0]  lane_issue_flight; // an issue pass is in PRT
   logic [LANES-1:0]  lane_issue_pass;
   logic [LANES-1:0]  lane_follow;      // the issue pass follows a pre-read pass now in PRT
   logic [LANES-1:0]  lane_allowed;     // the replay queue can take one more selection
@@ -270,11 +272,15 @@ module iw_window
       issue_pass_request[e] = (entry_valid[e] & entry_preread_done[e] & ~entry_flight[e]) | preread_flight[e];
     end
     lane_busy = '0;
+    lane_issue_flight = '0;
     lane_issue_pass = '0;
     lane_follow = '0;
     for (int e = 0; e < WINDOW; e++) begin
-      if (entry_valid[e] && entry_needs_preread[e] && (entry_preread_done[e] || entry_flight[e])) begin
+      if (entry_valid[e] && entry_needs_preread[e] && (entry_preread_done[e] != entry_flight[e])) begin
         lane_busy = lane_busy | lane_hot[e];
+      end
+      if (entry_valid[e] && entry_preread_done[e] && entry_flight[e]) begin
+        lane_issue_flight = lane_issue_flight | lane_hot[e];
       end
       if (issue_pass_request[e]) begin
         lane_issue_pass = lane_issue_pass | lane_hot[e];
@@ -297,14 +303,19 @@ module iw_window
   // pre-read is still in PRT, so it reads one line later as the allocator claimed.
   // If the pre-read loses its port, the issue pass is dropped at the select
   // register and the entry waits again.
+  // A lane takes its next pre-read once the last issue pass is in PRT. The new
+  // pre-read writes the hold register a cycle after that pass reads it, but if
+  // the pass loses its port it needs the hold register again, so the new
+  // pre-read is dropped at the select register as well.
   logic [WINDOW-1:0] request;
   logic [WINDOW-1:0] win;
   logic [WINDOW-1:0] blocked;
+  logic [WINDOW-1:0] preread_dropped;
 
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
       request[e] = issue_pass_request[e]
-                 | (waiting[e] & ~armed & ready_a_now[e] & ready_b_now[e]
+                 | (waiting[e] & ~entry_wait[e] & ~armed & ready_a_now[e] & ready_b_now[e]
                     & (~entry_needs_preread[e] | ~(|(lane_busy & lane_hot[e])))
                     & (~hinted[e] | (|(lane_allowed & lane_hot[e]))));
     end
@@ -316,6 +327,10 @@ module iw_window
         end
       end
       win[e] = request[e] & (issue_pass_request[e] | (~(|(lane_issue_pass & lane_hot[e])) & ~blocked[e]));
+    end
+    for (int e = 0; e < WINDOW; e++) begin
+      preread_dropped[e] = win[e] & entry_needs_preread[e] & ~issue_pass_request[e]
+                         & (|(lane_issue_flight & lane_hot[e])) & lost[e];
     end
   end
 
@@ -355,7 +370,7 @@ module iw_window
       select_hold_a <= '0;
       select_hinted <= '0;
     end else begin
-      select_valid <= lane_select & ~(lane_follow & port_lost);
+      select_valid <= lane_select & ~(lane_follow & port_lost) & ~(next_preread & lane_issue_flight & port_lost);
       select_preread <= next_preread;
       select_hold_a <= next_hold;
       select_hinted <= next_hinted;
@@ -474,8 +489,10 @@ module iw_window
       entry_valid <= '0;
       entry_flight <= '0;
       entry_preread_done <= '0;
+      entry_wait <= '0;
     end else begin
-      entry_flight <= win & ~(preread_flight & lost);
+      entry_wait <= insert & insert_late & ~image_needs_preread;
+      entry_flight <= win & ~(preread_flight & lost) & ~preread_dropped;
       for (int e = 0; e < WINDOW; e++) begin
         if (insert[e]) begin
           entry_valid[e] <= 1'b1;
