@@ -827,8 +827,9 @@ def read_cycle_claims(build, rng):
         # Pre-read on time: X reads an old register and the result of P, both in P's bank, and
         # its first line comes two lines after P's use line, where P's result is not yet in the
         # bank. Hinted bypass, P's result would need the use line itself, so X pre-reads, and
-        # its line must come no earlier than the use line + 3. Z, on X's lane two lines after
-        # X's first line, then keeps its own first line.
+        # its line must come no earlier than the use line + 3, with its issue pass on the lane
+        # one line later. Z, on X's lane three lines after X's first line, the line after that
+        # issue pass, then keeps its own first line.
         build.program.append(Drain())
         lane_p, lane_x, spare_a, spare_b = rng.sample(range(LANES), 4)
         latency = rng.randint(2, 6)
@@ -841,6 +842,7 @@ def read_cycle_claims(build, rng):
         build.op(dst=rng.choice(scratch), a=old[lane_p], b=p.dst_arch, lane=lane_x, bank=lane_x,
                  pc=next(counters) ^ 1, timing=TIMING_BANK, reference=p, offset=1)
         build.end()
+        filler_group([spare_a, spare_b])
         filler_group([spare_a, spare_b])
         build.begin()
         build.op(a=old[lane_x], lane=lane_x, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
