@@ -76,3 +76,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - n/a
      - n/a
      - mutants 27 of 30 and 17 of 20; four schedule findings of the design open
+   * - r07
+     - 3ce2f5b
+     - bench, coverage and mutants after the schedule fixes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 of 12 runs; mutants 27 of 30 and 16 of 20; lines 100%, branches 99.4%
