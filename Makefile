@@ -158,10 +158,13 @@ equivalence: place
 early: place
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED).def
 
-# The bench checks that CI runs; mutants join once the bench passes.
-BENCH_CHECKS := lock,design,bench
+# The bench checks that CI runs.
+# Mutants and coverage simulate the bench many times, and CI runs alone on the machine, so
+# this step takes more jobs than the layout stages.
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+BENCH_JOBS := 12
 bench:
-	signoff run $(CONFIG) -j $(THREADS) --only $(BENCH_CHECKS)
+	signoff run $(CONFIG) -j $(BENCH_JOBS) --only $(BENCH_CHECKS)
 
 # NEGATIVE CASES
 # Each own check must fail on its bad input, for the reason that it gives.
@@ -194,7 +197,7 @@ negative: place
 # CI
 # The step loops call make by a name of their own, so that make -n only prints them.
 SUBMAKE := make
-CI_STEPS := bench synth floorplan place flow-check equivalence early floorplan-check negative
+CI_STEPS := bench synth floorplan place flow-check equivalence early floorplan-check scan-shift xcheck negative checks-negative
 ci:
 	@passed=0; failed=0; summary=""; \
 	for step in $(CI_STEPS); do \

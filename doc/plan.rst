@@ -421,21 +421,21 @@ Placement of the units
 The floorplan follows the data from north to south:
 
 - the dispatch registers under the north pins, with the line calculator, the allocator and the predictor below them,
-- the four slot-row macros in one row, pins facing south toward the window,
+- the four slot-row macros in one row, pins facing west,
 - the issue window and the scoreboard in the centre,
-- the six banks in one row, bank ``k`` over lane ``k``'s pin group because lane ``k`` writes bank ``k``, pins facing south,
+- the six banks in one row, bank ``k`` over lane ``k``'s pin group because lane ``k`` writes bank ``k``, pins facing west,
 - the crossbar band along the whole south edge, with the writeback stages, bypass stages and operand registers at their lanes' pins.
 
 The ring, flush, scan and clock entry sit at the west edge.
 
-All ten macros are turned R90, so each is 28 um wide and 8.36 um tall with its signal pins on the long edge toward the logic. The pins are M4 squares at 96 nm, and after the turn they are reached from M5 through V4. Every second M5 track then lands on a pin, provided the macro's origin puts the pin centres on the M5 grid, and the flow places the macros that way. Each macro gets a 2 um halo. The banks stand at a 35 um pitch, one per lane slice, which leaves 3 um between neighbouring halos. Rows that short get no tap cells, so those gaps are blocked for placement. The four slot-row macros stand side by side with their halos touching, for the same reason.
+All ten macros stand upright (R0), 8.36 um wide and 28 um tall, with their signal pins on the west edge. The pins are M4 squares at 96 nm, one on every second M4 track, so the router reaches each pin along its own horizontal M4 track. The flow places every macro so that the pin centres lie on the M4 track grid. In run r05 the macros were turned R90, which laid the pin edge along M4. Each pin then needed a V4 from M5 whose M4 cover broke the M4 end-of-line and spacing rules at that pitch, and the router left 6,816 markers at the pin rows (3,408 end-of-line keep-out, 1,702 metal spacing, 1,702 end-of-line spacing and 4 shorts). R90 is unroutable with this macro. Each macro keeps 2.16 um of rows free beside it and 1.08 um above and below it. The banks stand one per lane slice, 41.2 um apart, and the four slot-row macros stand 26.7 um apart under the dispatch pins. Every row piece between two macros is then longer than 14 um and gets its tap cells.
 
 Height budget
 ~~~~~~~~~~~~~
 
 The height is the tight dimension. The crossbar broadcasts every source across the width, because any lane's operand may need any bank or any bypass stage. That is 64 x 6 x (1 + ``BYPASS_DEPTH``) wires (six bank outputs and six lanes' bypass stages, 64 bits each).
 
-The band runs east-west on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) of the ASAP7 technology LEF. Together they give 1/0.048 + 1/0.064 = 36.5 tracks per um of height, and at half use 18.2. The other half stays with the cells under the band. Over the banks only M5 to M7 are free, because the macros block M1 to M4, so the band cannot run over the bank row. Each macro row is 8.36 um plus two 2 um halos.
+The band runs east-west on the horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) of the ASAP7 technology LEF. Together they give 1/0.048 + 1/0.064 = 36.5 tracks per um of height, and at half use 18.2. The other half stays with the cells under the band. Over the banks only M5 to M7 are free, because the macros block M1 to M4, so the band cannot run over the bank row. Each macro row is 28 um plus two 1.08 um halos.
 
 .. list-table::
    :header-rows: 1
@@ -453,17 +453,15 @@ The band runs east-west on the horizontal layers M4 (48 nm pitch) and M6 (64 nm 
      - 63.2 um
      - 84.3 um
    * - bank row and slot row
-     - 24.7 um
-     - 24.7 um
-     - 24.7 um
-   * - left for the dispatch side and the window, of 105 um
-     - 38.2 um
-     - 17.1 um
-     - -4.0 um
+     - 60.3 um
+     - 60.3 um
+     - 60.3 um
+   * - left for the dispatch side and the window, of the measured 123.7 um
+     - 21.3 um
+     - 0.2 um
+     - -20.9 um
 
-At depth 2 the stack fits. North of the band, outside the macros, their halos and the blocked gaps of the bank row, there is about 4,600 um2 of core, which holds about 2,120 um2 of cells at 46%. Cells of ``lc_``, ``ba_``, ``iw_``, ``sr_`` and ``cr_`` beyond that move under the band, where they share M4 and M6 with the crossbar. If the rest of the 7,800 um2 sits under the band, the band area (13,270 um2) is at 43%. The first synthesis gives the real split by unit, and we move the unit boundaries in the floorplan from it.
-
-At depth 3 the band and the two macro rows alone are taller than the outline, so depth 3 does not fit a 2:1 outline at 46% with these estimates. Standing macros (28 um tall) would need 63.2 + 2 x 28 = 119 um even at depth 2, which is why the macros are turned.
+With standing macros only depth 1 leaves room: 21.3 um of the measured height for the dispatch side and the window outside the macro rows, against 0.2 um at depth 2, and depth 3 does not fit at all. The cells that find no room there sit beside the macros, in the row pieces between them (every piece is at least 14 um, so it gets taps), and under the band, where they share M4 and M6 with the crossbar. The second layout pass placed and routed that way with no overflowing edge and no router marker (run r08).
 
 Pins
 ~~~~
@@ -503,7 +501,7 @@ Power and manufacturability
 - LVT is the base flavour. SLVT is at most 25% of instances, which is 12,000 at the estimated cell count.
 - One report from the routed database shows zero block wiring on reserved M7 tracks, padding on every listed cell, and no clock trunk segment below M6.
 
-Static IR drop is at most 3% per rail. The check runs at the typical corner (0.7 V), so the budget is 21 mV. Each macro draws 3 mW, or 4.3 mA. A single-cut stack from M9 down to a macro's M4 pin is about 46 ohm (V4 and V5 at 11.8 ohm, V6 and V7 at 8.2 ohm, V8 at 6.3 ohm in the platform's RC table, an estimate). Spending the whole budget on the stacks would need 10 in parallel per rail per macro. We give the stacks 40% of it (8.4 mV), the mesh and rails the rest, which needs 24 stacks per rail per macro. After the turn, a macro's M4 supply stripes (18 for VDD, 19 for VSS) run north-south across its 8.36 um height, so two M8 straps per net over each macro row, each crossing every stripe, give at least 36 stacks per net per macro. The logic's own power comes from the sustained workload run and is not estimated here.
+Static IR drop is at most 3% per rail. The check runs at the typical corner (0.7 V), so the budget is 21 mV. Each macro draws 3 mW, or 4.3 mA. A single-cut stack from M9 down to a macro's M4 pin is about 46 ohm (V4 and V5 at 11.8 ohm, V6 and V7 at 8.2 ohm, V8 at 6.3 ohm in the platform's RC table, an estimate). Spending the whole budget on the stacks would need 10 in parallel per rail per macro. We give the stacks 40% of it (8.4 mV), the mesh and rails the rest, which needs 24 stacks per rail per macro. A standing macro's M4 supply stripes (18 for VDD, 19 for VSS) run east-west, parallel to the M8 straps, so the macro grid crosses them with vertical M5 straps and carries the supply up through M6 and M7 to the core mesh. The first sign-off of the routed design (run r08) measured 5.3% on VDD and 4.8% on VSS, worst in the middle of the banks, so this grid is still too thin and the budget above is not met. The logic's own power comes from the sustained workload run and is not estimated here.
 
 Size driver
 -----------

@@ -11,60 +11,6 @@ foreach flavour $repair_flavours_after_tree {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 
-# MACRO PIN ROWS
-# The register files' signal pins are M4 squares in one row, reached by a via from M5 each.
-# The via's M4 cover must sit on an M4 track, so a macro whose pin row lies between tracks
-# moves down onto the track below, by less than one pitch.
-set m4 [[ord::get_db_tech] findLayer $macro_pin_layer]
-set m4_origin [lindex [[$block findTrackGrid $m4] getGridY] 0]
-set m4_pitch [$m4 getPitchY]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $macro_master} {
-        continue
-    }
-    foreach term [$inst getITerms] {
-        if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
-            set pin_y [[$term getBBox] yCenter]
-            break
-        }
-    }
-    set offset [expr {($pin_y - $m4_origin) % $m4_pitch}]
-    if {$offset != 0} {
-        lassign [$inst getLocation] x y
-        set status [$inst getPlacementStatus]
-        $inst setPlacementStatus PLACED
-        $inst setLocation $x [expr {$y - $offset}]
-        $inst setPlacementStatus $status
-        puts "MACRO PIN ROWS: [$inst getName] moved down by $offset database units"
-    }
-}
-
-# PORT PINS
-# A port pin on a horizontal layer must also sit on one of its tracks, or its first wire breaks
-# the layer's on-grid rule. Such pins move onto the nearest track.
-foreach port [$block getBTerms] {
-    foreach pin [$port getBPins] {
-        foreach box [$pin getBoxes] {
-            set layer [$box getTechLayer]
-            if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
-                continue
-            }
-            set grid [$block findTrackGrid $layer]
-            set origin [lindex [$grid getGridY] 0]
-            set pitch [$layer getPitchY]
-            set offset [expr {([$box yCenter] - $origin) % $pitch}]
-            if {$offset == 0} {
-                continue
-            }
-            set shift [expr {$offset > $pitch / 2 ? $pitch - $offset : -$offset}]
-            place_pin -pin_name [$port getName] -layer [$layer getName] \
-                -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter] + $shift) / $dbu}]] \
-                -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]]
-            puts "PORT PINS: [$port getName] moved by $shift database units"
-        }
-    }
-}
-
 # MACRO CLOCK PINS
 # The tree builder gives the register files a tree of their own, clocked well ahead of the
 # registers, which costs hold buffers on every macro input. Their clock pins leave the clock
@@ -137,6 +83,7 @@ dict for {inst terms} $macro_clock_pins {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    set macro_buffer($inst) $buffer
     puts "MACRO CLOCK PINS: [$inst getName] on [$buffer getName] from [$feed getName]"
 }
 detailed_placement
@@ -175,7 +122,84 @@ read_sdc -mode func $func_sdc
 read_sdc -mode shift $shift_sdc
 define_mode_scenes shift
 estimate_parasitics -placement
+
+# MACRO CLOCK BALANCE
+# The clock's skew counts the macros' clock pins like the registers'. A macro buffer may take
+# its feed from up to two buffer levels higher (never across an inverter) and any of the clock
+# buffer sizes, and keeps the choice whose arrival at SS lies nearest the middle of the
+# registers' arrivals.
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master ne $macro_master && ![string match $clock_gate_masters $master]} {
+        lappend register_arrivals [$pin arrival rise max]
+    }
+}
+set register_arrivals [lsort -real $register_arrivals]
+set early [lindex $register_arrivals 0]
+set late [lindex $register_arrivals end]
+set target [expr {($early + $late) / 2}]
+puts [format "MACRO CLOCK BALANCE: registers %.1f to %.1f ps at SS" [expr {$early * 1e12}] [expr {$late * 1e12}]]
+
+proc macro_arrival {inst} {
+    set worst 0
+    foreach term [dict get $::macro_clock_pins $inst] {
+        set pin [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
+        set worst [expr {max($worst, [$pin arrival rise max])}]
+    }
+    return $worst
+}
+
+set db [ord::get_db]
+dict for {inst terms} $macro_clock_pins {
+    set buffer $macro_buffer($inst)
+    foreach term [$buffer getITerms] {
+        if {[$term isInputSignal]} {
+            set input $term
+        }
+    }
+    set feeds [list [$input getNet]]
+    while {[llength $feeds] < 3} {
+        set driver [[lindex $feeds end] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set above ""
+        foreach term [[$driver getInst] getITerms] {
+            if {[$term isInputSignal]} {
+                set above [$term getNet]
+            }
+        }
+        if {$above eq "" || $above eq "NULL"} {
+            break
+        }
+        lappend feeds $above
+    }
+    set best ""
+    foreach feed $feeds {
+        foreach master_name $clock_buffers {
+            $input disconnect
+            $input connect $feed
+            $buffer swapMaster [$db findMaster $master_name]
+            estimate_parasitics -placement
+            set arrival [macro_arrival $inst]
+            set miss [expr {abs($arrival - $target)}]
+            if {$best eq "" || $miss < [lindex $best 0]} {
+                set best [list $miss $feed $master_name $arrival]
+            }
+        }
+    }
+    lassign $best miss feed master_name arrival
+    $input disconnect
+    $input connect $feed
+    $buffer swapMaster [$db findMaster $master_name]
+    puts [format "MACRO CLOCK BALANCE: %s from %s by %s, %.1f ps" [$inst getName] [$feed getName] $master_name [expr {$arrival * 1e12}]]
+}
+detailed_placement
+estimate_parasitics -placement
 report_stage_timing "after the tree"
+
+keep_port_buffers
 
 # REPAIR
 # Hold is repaired in both modes: the functional mode holds the scan enable low, so only the

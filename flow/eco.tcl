@@ -33,6 +33,7 @@ proc failing {} {
 if {[failing]} {
     remove_fillers
     global_route -start_incremental
+    keep_port_buffers
     repair_design
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin 0
@@ -48,4 +49,95 @@ if {[failing]} {
     failing
 } else {
     write_stage 9_eco
+}
+
+# TRUNK JOGS
+# The router sometimes moves a trunk to the next M6 track through M5 and M4, away from any
+# pin. Such nets lose their wires and are routed again.
+set trunk_bottom [[[ord::get_db_tech] findLayer [lindex [split $clock_trunk_layers -] 0]] getRoutingLevel]
+set access [expr {round($trunk_pin_access * [$block getDefUnits])}]
+set jogged {}
+foreach net [clock_trunk_nets $block $clock_ports] {
+    set pins [lmap term [$net getITerms] {$term getBBox}]
+    lappend pins {*}[lmap port [$net getBTerms] {$port getBBox}]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= $trunk_bottom} {
+            continue
+        }
+        set near 0
+        foreach box $pins {
+            if {[$shape xMin] >= [$box xMin] - $access && [$shape xMax] <= [$box xMax] + $access
+                    && [$shape yMin] >= [$box yMin] - $access && [$shape yMax] <= [$box yMax] + $access} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            dict lappend jogged $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+}
+puts "TRUNK JOGS: [dict size $jogged] trunk nets below $clock_trunk_layers away from their pins"
+
+# The jog goes round the wires beside it, so every net with a wire within 2 um of a jog is
+# routed again as well.
+proc overlaps_any {box areas} {
+    foreach area $areas {
+        if {[lindex $box 0] < [lindex $area 2] && [lindex $box 2] > [lindex $area 0]
+                && [lindex $box 1] < [lindex $area 3] && [lindex $box 3] > [lindex $area 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+set clearance [expr {2 * [$block getDefUnits]}]
+set areas {}
+dict for {net boxes} $jogged {
+    foreach box $boxes {
+        lassign $box xmin ymin xmax ymax
+        lappend areas [list [expr {$xmin - $clearance}] [expr {$ymin - $clearance}] \
+            [expr {$xmax + $clearance}] [expr {$ymax + $clearance}]]
+    }
+}
+set ripped [dict keys $jogged]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || $net in $ripped} {
+        continue
+    }
+    set terms [$net getTermBBox]
+    set reach [list [expr {[$terms xMin] - $clearance}] [expr {[$terms yMin] - $clearance}] \
+        [expr {[$terms xMax] + $clearance}] [expr {[$terms yMax] + $clearance}]]
+    if {![overlaps_any $reach $areas]} {
+        continue
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[overlaps_any $box $areas]} {
+            lappend ripped $net
+            break
+        }
+    }
+}
+if {[dict size $jogged]} {
+    puts "TRUNK JOGS: [llength $ripped] nets routed again"
+    remove_fillers
+    foreach net $ripped {
+        odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route -output_drc $build_dir/eco_drc.rpt -droute_time_limit $detailed_route_time_limit -verbose 1
+    filler_placement $filler_masters
+    global_connect
+    write_stage 9_eco
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
+    report_stage_timing "after the trunks were routed again"
 }

@@ -49,7 +49,7 @@ set site_width [expr {double([$site_object getWidth]) / $dbu}]
 set row_height [expr {double([$site_object getHeight]) / $dbu}]
 set m5 [$tech findLayer M5]
 set m5_pitch [$m5 getPitchX]
-set bank_row_width [expr {[llength $banks] * ($macro_width + $macro_spacing + double($m5_pitch) / $dbu)}]
+set bank_row_width [expr {[llength $banks] * ($macro_width + 2 * [lindex $macro_halo 0] + $min_channel)}]
 set core_area [expr {$synth_area / $core_utilization}]
 set core_width [expr {max(sqrt($core_area * $aspect_ratio), $bank_row_width)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
@@ -110,42 +110,57 @@ set core_bottom $core_margin
 set core_top [expr {$core_margin + $core_height}]
 set lane_width [expr {$core_width / $lane_count}]
 
-# Places a macro with its lower-left corner at x y or just east of it, so that its signal
-# pins sit on M5 tracks, which is how the router reaches a row of M4 pins. Returns the
-# macro's east edge.
+# A standing macro's signal pins lie on its west edge (east once mirrored), one every second
+# M4 track, and the router reaches each of them along its own track. The macro therefore moves
+# down by less than one M4 pitch until its pin centres sit on the M4 track grid, and its west
+# edge moves onto a placement site. Returns the macro's box.
 set m5_origin [lindex [[$block findTrackGrid $m5] getGridX] 0]
+set m4 [$tech findLayer $macro_pin_layer]
+set m4_origin [lindex [[$block findTrackGrid $m4] getGridY] 0]
+set m4_pitch [$m4 getPitchY]
 proc place_register_file {name x y} {
-    global block dbu macro_orient m5_origin m5_pitch
+    global block dbu macro_orient m4_origin m4_pitch core_left site_width
     set inst [$block findInst $name]
     $inst setOrient $macro_orient
+    set x [expr {$core_left + round(($x - $core_left) / $site_width) * $site_width}]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    set pin_x [[[$inst findITerm {rdata_out[0]}] getBBox] xCenter]
-    set shift [expr {($m5_origin - $pin_x) % $m5_pitch}]
-    $inst setLocation [expr {round($x * $dbu) + $shift}] [expr {round($y * $dbu)}]
+    foreach term [$inst getITerms] {
+        if {[[$term getMTerm] getSigType] eq "SIGNAL"} {
+            set pin_y [[$term getBBox] yCenter]
+            break
+        }
+    }
+    set shift [expr {($pin_y - $m4_origin) % $m4_pitch}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu) - $shift}]
     $inst setPlacementStatus FIRM
-    return [expr {double([[$inst getBBox] xMax]) / $dbu}]
+    set box [$inst getBBox]
+    return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
 
 # Register banks: one row on top of the crossbar band, each centred over its lane's pins.
-# The gaps between them are narrower than a row that gets a tap, so they keep no rows and
-# stay free for wires between the band and the window.
 set bank_y [expr {$core_bottom + round($crossbar_band * $core_height / $row_height) * $row_height}]
 set east_edge $core_left
 foreach name $banks {
     regexp {\[(\d+)\\?\]} $name -> lane
     set x [expr {$core_left + ($lane + 0.5) * $lane_width - $macro_width / 2}]
-    if {$x < $east_edge} {
-        error "register bank $lane overlaps its western neighbour"
+    lassign [place_register_file $name $x $bank_y] west east
+    if {$east_edge > $core_left && $west - $east_edge < $min_channel + 2 * [lindex $macro_halo 0]} {
+        error "register bank $lane leaves too narrow a channel to its western neighbour"
     }
-    set east_edge [expr {[place_register_file $name $x $bank_y] + $macro_spacing}]
+    set east_edge $east
 }
 
-# Slot rows: one abutted row of four, centred under the dispatch band at the north edge.
+# Slot rows: one row under the dispatch pins, slot 0 west, each over its own quarter of the
+# pins. Their pitch is at least a macro, two halos and a channel wide enough for a tap, so
+# the rows between them keep their cells.
 set slot_y [expr {$core_bottom + floor(($core_height - $dispatch_band - $macro_height) / $row_height) * $row_height}]
-set slot_x [expr {$core_left + ($core_width - [llength $slot_rows] * ($macro_width + $macro_spacing)) / 2}]
-set x $slot_x
+set north_span [expr {[llength [get_ports disp_*]] * double($m5_pitch) * $north_pin_track_step / $dbu}]
+set slot_pitch [expr {max($north_span / [llength $slot_rows], $macro_width + $min_channel + 2 * [lindex $macro_halo 0] + $site_width)}]
+set slot_x [expr {$core_left + $core_width / 2 - ([llength $slot_rows] - 1) * $slot_pitch / 2 - $macro_width / 2}]
+set index 0
 foreach name $slot_rows {
-    set x [expr {[place_register_file $name $x $slot_y] + $macro_spacing}]
+    place_register_file $name [expr {$slot_x + $index * $slot_pitch}] $slot_y
+    incr index
 }
 if {$slot_y - ($bank_y + $macro_height) < 2 * [lindex $macro_halo 1]} {
     error "slot rows and register banks leave no rows between them"
@@ -221,18 +236,22 @@ foreach pin $north_pins {
 
 # WEST PINS
 # Ring and flush at the north end, then the clock and reset near the middle, then scan.
+# Every pin sits on an M4 track, or its first wire breaks the layer's on-grid rule.
 set west_pins {}
 foreach pattern {ring_* flush_valid clk rst_n scan_en scan_in* scan_out*} {
     lappend west_pins {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
 }
-set m4 [$tech findLayer $west_pin_layer]
-set west_step [expr {double([$m4 getPitchY]) * $west_pin_track_step / $dbu}]
+set west_layer [$tech findLayer $west_pin_layer]
+set west_pitch [$west_layer getPitchY]
+set west_origin [lindex [[$block findTrackGrid $west_layer] getGridY] 0]
+set west_step [expr {double($west_pitch) * $west_pin_track_step / $dbu}]
 set first [expr {$core_bottom + $core_height / 2 + ([llength $west_pins] - 1) * $west_step / 2}]
+set first [expr {(round(($first * $dbu - $west_origin) / $west_pitch) * $west_pitch + $west_origin) / double($dbu)}]
 set index 0
 foreach pin $west_pins {
     place_pin -pin_name $pin -layer $west_pin_layer \
         -location [list [expr {$pin_length / 2}] [expr {$first - $index * $west_step}]] \
-        -pin_size [list $pin_length [expr {double([$m4 getWidth]) / $dbu}]]
+        -pin_size [list $pin_length [expr {double([$west_layer getWidth]) / $dbu}]]
     incr index
 }
 

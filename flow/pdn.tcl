@@ -61,13 +61,16 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.08
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# Turned by R90, the macros' M4 supply pins run north to south, so dense M6 straps cross
-# them and drop stacked vias onto every pin.
+# Standing, the macros' M4 supply pins run east to west. M5 straps cross them, and M6 straps
+# carry the supply on to the core's M7.
 define_pdn_grid -name register_files -macro -cells $macro_master -voltage_domains CORE \
     -halo 0 -grid_over_pg_pins
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid register_files -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $macro_m6_strap width spacing pitch offset
 add_pdn_stripe -grid register_files -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_connect -grid register_files -layers {M4 M6}
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch 0.08
 
 pdngen

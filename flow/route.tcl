@@ -28,6 +28,7 @@ report_stage_timing "after global route"
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+keep_port_buffers
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

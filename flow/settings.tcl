@@ -27,14 +27,14 @@ set tie_high {TIEHIx1_ASAP7_75t_L H}
 set core_utilization 0.46
 set aspect_ratio 2.0                ;# width over height, long edges north and south
 set core_margin 1.08                ;# die edge to core, four rows
-set macro_orient R90                ;# 28 um wide, signal pins on the south edge
+set macro_orient R0                 ;# standing, 28 um tall, signal pins on the west edge
+set macro_pin_layer M4
 set slot_row_macros {u_sr*}
 set bank_macros {u_rr*}
-set crossbar_band 0.60              ;# share of the core height under the bank row
+set crossbar_band 0.35              ;# share of the core height under the bank row
 set dispatch_band 12.96             ;# um between the core top and the slot-row macros
-set macro_halo {1.08 2.16}          ;# um of rows cut beside and above or below every macro
+set macro_halo {2.16 1.08}          ;# um of rows cut beside and above or below every macro
 set min_channel 14.0                ;# um, narrower row pieces get no tap
-set macro_spacing 0.24              ;# um at least between neighbours in a macro row
 
 # PINS
 set south_pin_layer M5
@@ -61,6 +61,7 @@ set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap_pitch_tracks 84                ;# a multiple of the reservation step
 set m8_strap {1.6 1.6 10.8 1.0}
 set m9_strap {1.6 1.6 10.8 1.0}
+set macro_m5_strap {0.12 0.072 2.4 0.6}
 set macro_m6_strap {0.288 0.096 2.4 0.6}
 set supply_pin_layer M9
 
@@ -77,7 +78,6 @@ set scan_band 5.4                           ;# um per serpentine band of a chain
 set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # CLOCK TREE
-set macro_pin_layer M4
 set clock_ports {clk ring_clk}
 set clock_gate_masters ICG*
 set repeater_masters {BUF* INV* HB*}
@@ -100,4 +100,8 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL
 set detailed_route_time_limit 3600          ;# s, the route stops with what is left
 
 # MANUFACTURABILITY
-set trunk_pin_access 0.5                    ;# um around a trunk net's pins where lower layers may reach them
+# A trunk net drops from M6 to each buffer pin through a via stack, and the stack steps aside
+# to free M4 and M5 tracks where straps or neighbouring pins block the straight way down. Those
+# steps reach 0.8 um from the pin. Low wires within this distance of a pin are its access, and
+# anything further out is a trunk segment.
+set trunk_pin_access 1.0                    ;# um around a trunk net's pins where lower layers may reach them

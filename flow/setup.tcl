@@ -158,6 +158,50 @@ proc clock_trunk_nets {block ports} {
     return $trunks
 }
 
+# PORT BUFFERS
+# Every switching port keeps a buffer beside it. Setup repair removes buffers it finds
+# useless, port buffers among them, so each port buffer is marked dont_touch, and a port that
+# has lost its buffer gets a new one.
+proc is_buffer {master} {
+    expr {[string match BUF* $master] || [string match HB* $master]}
+}
+
+proc keep_port_buffers {} {
+    set block [ord::get_db_block]
+    set added 0
+    set unbuffered_outputs 0
+    set buffers {}
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getName] in $::clock_ports} {
+            continue
+        }
+        set cells [lmap term [$net getITerms] {$term getInst}]
+        if {![llength $cells]} {
+            continue
+        }
+        set bare [expr {[lsearch -exact -not [lmap cell $cells {is_buffer [[$cell getMaster] getName]}] 1] >= 0}]
+        if {$bare && [$port getIoType] ne "INPUT"} {
+            incr unbuffered_outputs
+        } elseif {$bare} {
+            regsub -all {[^A-Za-z0-9]+} [$port getName] _ name
+            insert_buffer -buffer_cell $::scan_port_buffer -net [get_nets [$net getName]] \
+                -buffer_name port_buffer_$name -net_name port_net_$name
+            incr added
+            set cells [lmap term [$net getITerms] {$term getInst}]
+        }
+        foreach cell $cells {
+            if {[is_buffer [[$cell getMaster] getName]]} {
+                lappend buffers [$cell getName]
+            }
+        }
+    }
+    foreach name $buffers {
+        [$block findInst $name] setDoNotTouch 1
+    }
+    puts "PORT BUFFERS: [llength $buffers] kept, $added added, $unbuffered_outputs outputs driven straight from a cell"
+}
+
 # REPORTS
 proc report_stage_timing {title} {
     puts "TIMING $title"

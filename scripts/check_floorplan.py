@@ -407,7 +407,8 @@ def check_macros(report, design, settings, masters, core, lane_spans):
     report.check("macros/orientation", not wrong,
                  f"all fixed in {settings['macro_orient']}" if not wrong else f"{len(wrong)} not fixed in {orient}, first {wrong[0]}")
     sides = {pin_edge(masters[name], c["orient"]) for c in macros.values() if c["orient"]}
-    report.check("macros/pin_side", sides == {"S"}, f"signal pins face {sorted(sides)}")
+    report.check("macros/pin_side", len(sides) == 1 and sides <= {"W", "E"},
+                 f"signal pins face {sorted(sides)}, across the M4 tracks")
 
     boxes = {inst: footprint(c, masters[name], dbu) for inst, c in macros.items() if c["x"] is not None}
     outside = [inst for inst, b in boxes.items()

@@ -6,7 +6,7 @@ set tech [ord::get_db_tech]
 
 # A signal wire along the first reserved M7 track, across the middle of the die.
 set m7 [$tech findLayer $reserved_layer]
-set source [open $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl]
+set source [open $platform_dir/openRoad/make_tracks.tcl]
 regexp "make_tracks $reserved_layer -x_offset (\[0-9.\]+)" [read $source] -> offset
 close $source
 set dbu [$block getDefUnits]
