@@ -86,3 +86,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - n/a
      - n/a
      - 12 of 12 runs; mutants 27 of 30 and 16 of 20; lines 100%, branches 99.4%
+   * - r08
+     - d2ff0bb
+     - routed, finished, sign-off stopped after routing
+     - +46.8 (extracted)
+     - 0
+     - +7.4 (extracted)
+     - 21 tracks, no edge short
+     - 0
+     - 16,850 cells, 55% of the core
+     - standing macros route clean; IR drop 5.3% and 4.8% is the next fix
