@@ -501,7 +501,14 @@ Power and manufacturability
 - LVT is the base flavour. SLVT is at most 25% of instances, which is 12,000 at the estimated cell count.
 - One report from the routed database shows zero block wiring on reserved M7 tracks, padding on every listed cell, and no clock trunk segment below M6.
 
-Static IR drop is at most 3% per rail. The check runs at the typical corner (0.7 V), so the budget is 21 mV. Each macro draws 3 mW, or 4.3 mA. A single-cut stack from M9 down to a macro's M4 pin is about 46 ohm (V4 and V5 at 11.8 ohm, V6 and V7 at 8.2 ohm, V8 at 6.3 ohm in the platform's RC table, an estimate). Spending the whole budget on the stacks would need 10 in parallel per rail per macro. We give the stacks 40% of it (8.4 mV), the mesh and rails the rest, which needs 24 stacks per rail per macro. A standing macro's M4 supply stripes (18 for VDD, 19 for VSS) run east-west, parallel to the M8 straps, so the macro grid crosses them with vertical M5 straps and carries the supply up through M6 and M7 to the core mesh. The first sign-off of the routed design (run r08) measured 5.3% on VDD and 4.8% on VSS, worst in the middle of the banks, so this grid is still too thin and the budget above is not met. The logic's own power comes from the sustained workload run and is not estimated here.
+Static IR drop is at most 3% per rail. The check runs at the typical corner (0.7 V), so the budget is 21 mV. Each macro draws 3 mW, or 4.3 mA. A single-cut stack from M9 down to a macro's M4 pin is about 46 ohm (V4 and V5 at 11.8 ohm, V6 and V7 at 8.2 ohm, V8 at 6.3 ohm in the platform's RC table, an estimate). Spending the whole budget on the stacks would need 10 in parallel per rail per macro. We give the stacks 40% of it (8.4 mV), the mesh and rails the rest, which needs 24 stacks per rail per macro. A standing macro's M4 supply stripes (18 for VDD, 19 for VSS) run east-west, parallel to the M8 straps, so the macro grid crosses them with vertical M5 straps and carries the supply up through M6 and M7 to the core mesh. The logic's own power comes from the sustained workload run and is not estimated here.
+
+The first sign-off of the routed design (run r08) measured 5.3% on VDD and 4.8% on VSS, worst in the middle of the banks. Two things made it worse than the budget above:
+
+- The sign-off adds the 3 mW to the macro's own Liberty power (4.4 mW from its clock pin on the workload), so each macro is analysed at 7.4 mW, or 10.6 mA. That is a conservative reading of the requirement, and we keep the grid to it.
+- The M7 straps are single minimum-width wires (32 nm, about 12.5 ohm/um), and with one pair every 84 tracks the current from an M8 strap had to run up to 5 um along one of them to reach the macro's M6 straps.
+
+The M7 pairs now stand every 12 tracks (0.77 um), so over each macro there are about ten per rail, and the M8 pairs every 5.4 um instead of 10.8 um, which halves the M7 run. The M7 straps take 2 of every 12 tracks, beside the 4 that are reserved, and the congestion at global route is in the horizontal layers. A trial solve of the new grid on the placed database, with the same feed points, gave 2.1% on VDD and 1.7% on VSS, against 5.6% and 4.8% for the old grid in the same trial; the sign-off figure is in the run record.
 
 Size driver
 -----------
