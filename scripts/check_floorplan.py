@@ -406,6 +406,11 @@ def check_macros(report, design, settings, masters, core, lane_spans):
     wrong = [inst for inst, c in macros.items() if c["orient"] != orient or c["status"] != "FIXED"]
     report.check("macros/orientation", not wrong,
                  f"all fixed in {settings['macro_orient']}" if not wrong else f"{len(wrong)} not fixed in {orient}, first {wrong[0]}")
+    # Gates and fins run one way across the die, so a macro may be mirrored but never turned.
+    upright = settings["macro_orient"] in ("R0", "R180", "MX", "MY")
+    turned = [inst for inst, c in macros.items() if c["orient"] in ("E", "W", "FE", "FW")]
+    report.check("macros/fin_direction", upright and not turned,
+                 f"planned {settings['macro_orient']}, {len(turned)} placed turned by 90 degrees")
     sides = {pin_edge(masters[name], c["orient"]) for c in macros.values() if c["orient"]}
     report.check("macros/pin_side", len(sides) == 1 and sides <= {"W", "E"},
                  f"signal pins face {sorted(sides)}, across the M4 tracks")
