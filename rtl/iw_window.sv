@@ -602,6 +602,22 @@ module iw_window
     end
   end
 
+  // CHECKS
+  // Lines waited since insertion count only for the age check below, and have no load.
+  logic [LINE_W-1:0] check_line;
+  logic [7:0]        check_waited [WINDOW];
+
+  always_ff @(posedge clk) begin
+    check_line <= active_line;
+    for (int e = 0; e < WINDOW; e++) begin
+      if (insert[e]) begin
+        check_waited[e] <= '0;
+      end else if (active_line != check_line && check_waited[e] != 8'hFF) begin
+        check_waited[e] <= check_waited[e] + 8'd1;
+      end
+    end
+  end
+
   // The registered reset is random before the first edge, so the checks also wait for the pin.
   always_ff @(posedge clk) begin
     if (!reset && !reset_pin) begin
@@ -630,10 +646,11 @@ module iw_window
                   || written[entry_slot[e].tag_b[8:6]][entry_slot[e].tag_b[5:0]] || wake_b[e])
             else $error("entry %0d selected with source B unwritten", e);
         end
-        // Ages are compared against the active line while both lie within a
-        // quarter turn of it, where the modulo order is unambiguous.
+        // Line numbers wrap, so ages are compared only for entries that have waited less
+        // than half a turn and lie within a quarter turn of the active line.
         for (int j = 0; j < WINDOW; j++) begin
-          if (j != e && entry_valid[e] && entry_valid[j] && older(e, j)) begin
+          if (j != e && entry_valid[e] && entry_valid[j] && older(e, j)
+              && check_waited[e] < 8'd128 && check_waited[j] < 8'd128) begin
             if ((entry_age[e] - active_line + 8'd64) < 8'd128 && (entry_age[j] - active_line + 8'd64) < 8'd128) begin
               assert ((entry_age[e] - active_line + 8'd64) <= (entry_age[j] - active_line + 8'd64))
                 else $error("age matrix puts entry %0d before younger entry %0d", e, j);
