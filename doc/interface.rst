@@ -327,7 +327,9 @@ No micro-op issues before ``c + s + 9``. In an idle block, with nothing in fligh
 
 A micro-op whose two sources are different registers of one bank pre-reads one of them in its line's read cycle and issues one cycle later. The pre-read starts only with both sources ready, so its line comes no earlier than the use line + 3 (below) of either source. Pre-reads of one lane may follow each other two lines apart, as their lane claims allow.
 
-The micro-ops of a group are placed together. One that meets an older micro-op of its group in a read cycle, on its lane or on a bank from which the two read different registers, holds with every younger micro-op of the group. They are searched again in the next cycle from a bound taken afresh, which in an idle block is two lines further on. In an idle block a micro-op therefore issues ``2h`` cycles after the earliest cycle, where ``h`` is the number of holds before it was placed, and a group that follows another directly issues ``1 + 2h`` cycles after it, where ``h`` counts the holds of the group ahead. Sources with one tag in one read cycle share one claim and one read, whether their micro-ops are in one group or not, and never hold.
+The micro-ops of a group are placed together. A micro-op whose first fitting read cycle is taken by an older micro-op of its own group, on its lane or on a bank from which the two read different registers, takes its next fitting read cycle in the same cycle, so such a collision never holds the group. In an idle block it issues one cycle later for each read cycle it passes over. Full groups on four different lanes whose sources were written back long before are therefore accepted at four a cycle while no bank is read more than once a read cycle on average, also when two micro-ops of one group read different registers of one bank.
+
+A micro-op whose in-group producer is placed past that producer's lower bound holds with every younger micro-op of the group. They are searched again in the next cycle from a bound taken afresh, which in an idle block is two lines further on, so each hold delays their issue by two cycles. Sources with one tag in one read cycle share one claim and one read, whether their micro-ops are in one group or not, and never hold.
 
 Dependent micro-ops
 ~~~~~~~~~~~~~~~~~~~
@@ -346,7 +348,7 @@ A producer that issues in cycle ``p`` with latency ``L`` and writes back in ``p 
    * - its bank source written back late, in ``W``
      - ``W + 5`` at the earliest, exactly then if it is the oldest ready micro-op of its lane
 
-This holds for a producer in the same group as for one several groups back. Each lane has one claim per read cycle, and a line holds eight micro-ops, two in each of four columns. Slot ``k`` of a group takes column ``(k + r) mod 4``, where ``r`` advances by the number of micro-ops of each group placed before it. A consumer that finds its lane or its column taken in the use line therefore reads its bank.
+This holds for a producer in the same group as for one several groups back. A micro-op's age is its read cycle, and ages keep their order however long micro-ops wait. Micro-ops of one lane that one late writeback wakes together issue oldest first, one a cycle from ``W + 5`` while no older micro-op of their lane is ready. Each lane has one claim per read cycle, and a line holds eight micro-ops, two in each of four columns. Slot ``k`` of a group takes column ``(k + r) mod 4``, where ``r`` advances by the number of micro-ops of each group placed before it. A consumer that finds its lane or its column taken in the use line therefore reads its bank.
 
 A source hinted bypass that is not in the bypass stage in its read cycle cancels the micro-op, which issues nothing then, counts one ``bypass_replays`` and is placed again with that source read from its bank. Every used operand is at least two cycles old, so a micro-op issues no earlier than two cycles after each of its sources is written back.
 

@@ -32,6 +32,9 @@ module tonsberg_sch_tb;
   localparam int MIX_CHAIN = 2;
   localparam int MIX_FILE = 3;
   localparam int MIX_PROBE = 4;
+  localparam int MIX_COLLISION = 5;
+  localparam int MIX_SPREAD = 6;
+  localparam int MIX_SCRIPT = 7;
 
   // PROGRAM RECORDS
   // Positions and kinds are shared with model/tonsberg_model.py.
@@ -418,6 +421,34 @@ module tonsberg_sch_tb;
   int  window_end_cycle;
   int  window_end_accepted;
   int  file_tag_waits;
+
+  // directed scripts, offered in order one group at a time
+  localparam int SCRIPT_OPS = 512;
+  localparam int NONE = -1;
+  typedef struct packed {
+    int a;           // architectural sources and destination, or NONE
+    int b;
+    int dst;
+    int lane;
+    int latency;
+    int delay;       // cycles the lane adds to the result
+    int pc;
+    int start;       // earliest offer, in cycles after the script starts
+    int timing;
+    int reference;   // script index of the micro-op that the timing refers to
+    int offset;
+    bit last;        // last micro-op of its group
+  } script_op_t;
+  script_op_t  script [SCRIPT_OPS];
+  int unsigned script_seq [SCRIPT_OPS];
+  int script_count;
+  int script_first;
+  int script_next;
+  int script_start;
+
+  // in-group collision mix
+  localparam int COLLISION_BANKS [3][4] = '{'{0, 0, 1, 2}, '{3, 3, 4, 5}, '{1, 2, 4, 5}};
+  int collision_kind;
 
   // expected ring contents
   logic [15:0] expected_config;
@@ -1011,6 +1042,188 @@ module tonsberg_sch_tb;
     probe_left--;
   endtask
 
+  // Four different lanes, chosen at random, or none if a lane has no free destination tag.
+  function automatic bit pick_lanes(output int lanes [SLOTS]);
+    int order [LANES];
+    for (int i = 0; i < LANES; i++) begin
+      order[i] = i;
+    end
+    for (int i = LANES - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = $urandom_range(i, 0);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      lanes[slot] = order[slot];
+      if (free_count[order[slot]] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Full groups on four lanes with source A only, from r0..r11, which sit two in each bank and
+  // are not written here. The banks of the four sources rotate over COLLISION_BANKS, so in two
+  // groups of three micro-ops 0 and 1 read different registers of one bank. Every bank gets
+  // two reads in three cycles.
+  task automatic build_collision_group(input int n);
+    int lanes [SLOTS];
+    if (in_flight() + SLOTS > ROBS || !pick_lanes(lanes)) begin
+      return;
+    end
+    clear_group();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int bank;
+      int a_arch;
+      bank = COLLISION_BANKS[collision_kind][slot];
+      if (collision_kind < 2 && slot < 2) begin
+        a_arch = bank + LANES * slot;
+      end else begin
+        a_arch = bank + LANES * $urandom_range(1, 0);
+      end
+      add_op(a_arch, 1'b1, 0, 1'b0, 12 + next_hot, take_tag(lanes[slot]), 1'b1, lanes[slot],
+             $urandom_range(4, 1), 0, (loop_position * 4 + slot) % 512);
+      next_hot = (next_hot + 1) % (AREGS - 12);
+    end
+    collision_kind = (collision_kind + 1) % 3;
+    loop_position = (loop_position + 1) % 64;
+  endtask
+
+  // The throughput mix with random banks: full groups on four lanes whose eight sources read
+  // six different registers of r0..r17, each from a bank drawn at random. r0..r17 are not
+  // written here.
+  task automatic build_spread_group(input int n);
+    int lanes [SLOTS];
+    int chosen [LANES];
+    int sources [2 * SLOTS];
+    if (in_flight() + SLOTS > ROBS || !pick_lanes(lanes)) begin
+      return;
+    end
+    for (int i = 0; i < LANES; i++) begin
+      chosen[i] = -1;
+      while (chosen[i] < 0) begin
+        int bank;
+        int start;
+        bank = $urandom_range(LANES - 1, 0);
+        start = $urandom_range(17, 0);
+        for (int j = 0; j < 18 && chosen[i] < 0; j++) begin
+          int arch;
+          bit taken;
+          arch = (start + j) % 18;
+          taken = 1'b0;
+          for (int k = 0; k < i; k++) begin
+            taken |= (chosen[k] == arch);
+          end
+          if (!taken && bank_of(spec_map[arch]) == bank) begin
+            chosen[i] = arch;
+          end
+        end
+      end
+      sources[i] = chosen[i];
+    end
+    sources[6] = chosen[$urandom_range(LANES - 1, 0)];
+    sources[7] = chosen[$urandom_range(LANES - 1, 0)];
+    for (int i = 2 * SLOTS - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = $urandom_range(i, 0);
+      swap = sources[i];
+      sources[i] = sources[j];
+      sources[j] = swap;
+    end
+    clear_group();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      add_op(sources[2 * slot], 1'b1, sources[2 * slot + 1], 1'b1, 18 + next_hot, take_tag(lanes[slot]), 1'b1,
+             lanes[slot], $urandom_range(4, 1), 0, (loop_position * 4 + slot) % 512);
+      next_hot = (next_hot + 1) % (AREGS - 18);
+    end
+    loop_position = (loop_position + 1) % 64;
+  endtask
+
+  // DIRECTED SCRIPTS
+  task automatic script_clear();
+    script_count = 0;
+    script_first = 0;
+    script_next = 0;
+  endtask
+
+  task automatic script_group();
+    script_first = script_count;
+  endtask
+
+  // Appends a micro-op to the current group and returns its index.
+  function automatic int script_op(input int a, input int b, input int dst, input int lane, input int latency,
+                                   input int delay, input int pc, input int start);
+    int index;
+    index = script_count;
+    if (index == SCRIPT_OPS) begin
+      $fatal(1, "BENCH FAIL bench: script longer than %0d micro-ops", SCRIPT_OPS);
+    end
+    if (index > script_first) begin
+      script[index - 1].last = 1'b0;
+    end
+    script[index] = '{a: a, b: b, dst: dst, lane: lane, latency: latency, delay: delay, pc: pc, start: start,
+                      timing: TIMING_NONE, reference: 0, offset: 0, last: 1'b1};
+    script_count++;
+    return index;
+  endfunction
+
+  function automatic void script_timing(input int index, input int kind, input int reference, input int offset);
+    script[index].timing = kind;
+    script[index].reference = reference;
+    script[index].offset = offset;
+  endfunction
+
+  task automatic build_script_group(input int n);
+    int count;
+    int needed [LANES];
+    if (script_next >= script_count || n < script_start + script[script_next].start) begin
+      return;
+    end
+    count = 0;
+    while (script_next + count < script_count) begin
+      count++;
+      if (script[script_next + count - 1].last) begin
+        break;
+      end
+    end
+    if (in_flight() + count > ROBS) begin
+      return;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      needed[lane] = 0;
+    end
+    for (int i = script_next; i < script_next + count; i++) begin
+      if (script[i].dst != NONE) begin
+        needed[script[i].lane]++;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (free_count[lane] < needed[lane]) begin
+        return;
+      end
+    end
+    clear_group();
+    for (int i = script_next; i < script_next + count; i++) begin
+      script_op_t op;
+      int dst_tag;
+      op = script[i];
+      if (op.timing != TIMING_NONE) begin
+        next_timing = op.timing;
+        next_timing_seq = script_seq[op.reference];
+        next_timing_offset = op.offset;
+      end
+      dst_tag = op.dst != NONE ? take_tag(op.lane) : -1;
+      script_seq[i] = seq_next;
+      add_op(op.a != NONE ? op.a : 0, op.a != NONE, op.b != NONE ? op.b : 0, op.b != NONE,
+             op.dst != NONE ? op.dst : 0, dst_tag, op.dst != NONE, op.lane, op.latency, op.delay, op.pc);
+    end
+    script_next += count;
+  endtask
+
   // PROGRAM FROM A FILE
   function automatic bit drained();
     return !group_pending && seq_retire == seq_next && loads_outstanding == 0;
@@ -1503,6 +1716,9 @@ module tonsberg_sch_tb;
             MIX_WORKLOAD: build_workload_group(n);
             MIX_CHAIN: build_chain_group(n);
             MIX_PROBE: build_probe_group(n);
+            MIX_COLLISION: build_collision_group(n);
+            MIX_SPREAD: build_spread_group(n);
+            MIX_SCRIPT: build_script_group(n);
             default: build_random_group();
           endcase
         end
@@ -1787,6 +2003,47 @@ module tonsberg_sch_tb;
     gen_enable = 1'b1;
   endtask
 
+  // Every architectural register gets a fresh tag and value, for bench-made traffic after a
+  // program from a file.
+  task automatic fresh_registers(input int new_mix);
+    gen_enable = 1'b0;
+    mix = new_mix;
+    init_registers();
+    while (loads_outstanding != 0) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Micro-ops accepted per cycle over a window after a warm-up.
+  task automatic accept_rate(input int new_mix, input int warm_up, input int window, output real rate);
+    int start_accepted;
+    start_traffic(new_mix);
+    wait_cycles(warm_up);
+    start_accepted = total_accepted;
+    wait_cycles(window);
+    rate = real'(total_accepted - start_accepted) / real'(window);
+    quiesce();
+  endtask
+
+  task automatic run_script();
+    script_next = 0;
+    script_start = cycle + 1;
+    start_traffic(MIX_SCRIPT);
+    while (script_next < script_count || group_pending) begin
+      @(negedge clk);
+    end
+    quiesce();
+  endtask
+
+  // Core reset with the block drained: the predictor counters, configuration and ring counters
+  // return to their reset values.
+  task automatic idle_core_reset();
+    quiesce();
+    reset_request = 4;
+    wait_cycles(8);
+    expected_config = CONFIG_RESET;
+  endtask
+
   // TESTS
   task automatic test_workload();
     int start_accepted;
@@ -1962,6 +2219,8 @@ module tonsberg_sch_tb;
     int burst_lead0;
     int burst_lead8;
     int burst_lead56;
+    int latency_traffic;
+    logic [RING_BITS-1:0] earlier;
     int replays_before;
     program_phase("predictor");
     idle_percent = 10;
@@ -2018,8 +2277,209 @@ module tonsberg_sch_tb;
     if (burst_lead63 < burst_lead56 - 8 || burst_lead63 > burst_lead56 + 8) begin
       fail("ring_config: maximum lead 63 does not act as 56");
     end
+
+    // minimum slack 0 and maximum lead 63 written while timed groups flow: slack 0 acts as 3,
+    // so every micro-op keeps its first-line issue cycle across the write
+    idle_percent = 0;
+    start_traffic(MIX_WORKLOAD);
+    wait_cycles(100);
+    ring_capture_check("timed traffic", 0);
+    earlier = ring_data;
+    ring_exchange(config_word(1'b1, 0, 63, 0), "exchange to slack 0, lead 63 in timed traffic");
+    wait_cycles(200);
+    probe_latency("slack 0 written in traffic", latency_traffic);
+    ring_capture_check("after slack 0 in timed traffic", 0);
+    if (latency_traffic != latency_slack3) begin
+      fail($sformatf("ring_config: slack 0 written in traffic gives %0d cycles from dispatch to issue, slack 3 gives %0d",
+                     latency_traffic, latency_slack3));
+    end
+    if (counter_delta(63, earlier) != 0 || counter_delta(79, earlier) != 0) begin
+      fail($sformatf("ring_config: %0d bypass replays and %0d port conflicts in timed traffic across the write",
+                     counter_delta(63, earlier), counter_delta(79, earlier)));
+    end
+
+    // the same in random traffic, and back to the reset values
+    idle_percent = 10;
+    start_traffic(MIX_RANDOM);
+    ring_exchange(config_word(1'b1, 0, 48, 0), "exchange to slack 0 in random traffic");
+    wait_cycles(200);
+    ring_exchange(CONFIG_RESET, "exchange to the reset values in random traffic");
     start_traffic(MIX_RANDOM);
     wait_cycles(200);
+    final_capture();
+  endtask
+
+  // Counter differences between the snapshot in ring_data and an earlier one.
+  function automatic int counter_delta(input int high, input logic [RING_BITS-1:0] earlier);
+    return int'((ring_data[high -: 16] - earlier[high -: 16]) & 16'hFFFF);
+  endfunction
+
+  // Micro-ops 0 and 1 of most groups read two registers of one bank. The group must still go
+  // in one cycle, so full groups flow at four a cycle with no lost port and no replay. The
+  // throughput mix with random banks follows as a figure, before the checks.
+  task automatic test_group_collision();
+    logic [RING_BITS-1:0] earlier;
+    real rate;
+    real spread_rate;
+    int replays;
+    int conflicts;
+    fresh_registers(MIX_COLLISION);
+    for (int arch = 0; arch < 18; arch++) begin
+      if (bank_of(spec_map[arch]) != arch % LANES) begin
+        fail($sformatf("group_collision: r%0d is not in bank %0d", arch, arch % LANES));
+      end
+    end
+    idle_percent = 0;
+    late_percent = 0;
+    spurious_percent = 0;
+    ring_capture_check("group_collision start", 0);
+    earlier = ring_data;
+    collision_kind = 0;
+    next_hot = 0;
+    accept_rate(MIX_COLLISION, 100, 400, rate);
+    ring_capture_check("group_collision", 0);
+    replays = counter_delta(63, earlier);
+    conflicts = counter_delta(79, earlier);
+
+    earlier = ring_data;
+    next_hot = 0;
+    accept_rate(MIX_SPREAD, 100, 400, spread_rate);
+    final_capture();
+    $display("FIGURE group_collision_uops_per_cycle %0.3f", rate);
+    $display("FIGURE group_collision_spread_uops_per_cycle %0.3f", spread_rate);
+    $display("group_collision: %0.3f micro-ops a cycle, %0d bypass replays, %0d port conflicts",
+             rate, replays, conflicts);
+    $display("group_collision: random banks %0.3f micro-ops a cycle, %0d bypass replays, %0d port conflicts",
+             spread_rate, counter_delta(63, earlier), counter_delta(79, earlier));
+    if (rate < 3.9) begin
+      fail($sformatf("group_collision: %0.3f micro-ops a cycle, below 3.9", rate));
+    end
+    if (replays != 0 || conflicts != 0) begin
+      fail($sformatf("group_collision: %0d bypass replays and %0d port conflicts, where the schedule gives none",
+                     replays, conflicts));
+    end
+  endtask
+
+  // Q0, Q1 and Q2 form a chain of latency 15 on lanes 1 to 3 with Q2 (r22) late, so every
+  // micro-op hinted bypass on Q2 misses. All are in one group, which puts Q2's use line near
+  // the maximum lead.
+  task automatic script_late_chain(input int late);
+    script_group();
+    void'(script_op(1, NONE, 20, 1, 15, 0, 200, 0));
+    void'(script_op(20, NONE, 21, 2, 15, 0, 201, 0));
+    void'(script_op(21, NONE, 22, 3, 15, late, 202, 0));
+  endtask
+
+  task automatic replay_room_phase(input string name, input bit roots);
+    logic [RING_BITS-1:0] earlier;
+    int pc;
+    idle_core_reset();
+    fresh_registers(MIX_SCRIPT);
+    ring_write(config_word(1'b1, 3, 63, 0));
+    ring_capture_check($sformatf("replay_room %s start", name), 0);
+    earlier = ring_data;
+    script_clear();
+    script_late_chain(40);
+    pc = 210;
+    if (!roots) begin
+      // P (r23) on lane 0 is replayed. Each round adds a link to a hinted chain from P on
+      // every lane (r24..r29), then on lane 0 alone, and two links to four lane-0 chains
+      // that read their banks (r6..r9).
+      void'(script_op(22, NONE, 23, 0, 1, 0, 203, 0));
+      for (int round = 0; round < 18; round++) begin
+        for (int lane = 0; lane < (round < 8 ? LANES : 1); lane++) begin
+          if (lane % SLOTS == 0) begin
+            script_group();
+          end
+          void'(script_op(round == 0 ? 23 : 24 + lane, NONE, 24 + lane, lane, 1, 0, pc, 0));
+          pc++;
+        end
+        for (int link = 0; link < 2; link++) begin
+          int chain;
+          chain = (2 * round + link) % 4;
+          script_group();
+          void'(script_op(round < 2 ? 23 : 6 + chain, NONE, 6 + chain, 0, 1, 0, pc, 0));
+          pc++;
+        end
+      end
+    end else begin
+      // Four roots on lanes 0 to 3 (r12..r15) are replayed together, and hinted readers of
+      // the roots on every lane follow one line apart, as the latencies 1 to 4 of the roots
+      // give. Six lane-0 chains (r24..r29) read the lane-0 root and then each other from
+      // their banks.
+      script_group();
+      for (int root = 0; root < 4; root++) begin
+        void'(script_op(22, NONE, 12 + root, root, 1 + root, 0, 203 + root, 0));
+      end
+      for (int root = 0; root < 4; root++) begin
+        script_group();
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (lane == SLOTS) begin
+            script_group();
+          end
+          void'(script_op(12 + root, NONE, NONE, lane, 1, 0, pc, 0));
+          pc++;
+        end
+      end
+      for (int round = 0; round < 8; round++) begin
+        for (int chain = 0; chain < 6; chain++) begin
+          script_group();
+          void'(script_op(round == 0 ? 12 : 24 + chain, NONE, 24 + chain, 0, 1, 0, pc, 0));
+          pc++;
+        end
+      end
+    end
+    run_script();
+    final_capture();
+    $display("replay_room %s: %0d micro-ops, %0d bypass replays, %0d port conflicts, %0d evictions",
+             name, script_count, counter_delta(63, earlier), counter_delta(79, earlier), counter_delta(95, earlier));
+    if (counter_delta(63, earlier) == 0 || counter_delta(95, earlier) == 0) begin
+      fail($sformatf("replay_room %s: no bypass replay or no eviction, so the case did not arise", name));
+    end
+  endtask
+
+  // Replayed lane-0 producers wait in the replay queue while lane-0 read cycles up to the
+  // maximum lead (63, which acts as 56) are claimed by micro-ops that depend on them, and the
+  // window fills with more. Cancellations and evictions fill the queue, which must never
+  // leave its head unplaced for good.
+  task automatic test_replay_room();
+    replay_room_phase("one root", 1'b0);
+    replay_room_phase("four roots", 1'b1);
+  endtask
+
+  // A load writes r20 about 300 cycles after its issue. Three lane-0 readers of r20 enter the
+  // window 100 lines apart, the first long after the load's use line, so none is hinted bypass
+  // and the 8-bit line numbers wrap while they wait. The writeback wakes all three, and they
+  // must issue oldest first, each as soon as lane 0 allows.
+  task automatic test_age_wrap();
+    int load;
+    int lane;
+    fresh_registers(MIX_SCRIPT);
+    script_clear();
+    lane = 0;
+    for (int t = 0; t < 380; t++) begin
+      if (t == 0) begin
+        script_group();
+        load = script_op(3, NONE, 20, 3, 4, 284, 300, t);
+        script_timing(load, TIMING_TRANSFER, 0, slack_now() + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH);
+      end else if (t % 100 == 20 && t < 300) begin
+        int reader;
+        script_group();
+        reader = script_op(20, NONE, NONE, 0, 1, 0, 301 + t / 100, t);
+        script_timing(reader, TIMING_WRITEBACK, load, 5 + t / 100);
+      end else if (t % 3 == 1) begin
+        // Background on every lane but the load's. A lane-0 micro-op that meets the
+        // readers' issues near the writeback has no fixed cycle.
+        int background;
+        script_group();
+        background = script_op(lane, NONE, NONE, lane, 1, 0, 310 + lane, t);
+        if (lane != 0 || t < 276 || t > 302) begin
+          script_timing(background, TIMING_TRANSFER, 0, slack_now() + SELECT_AFTER_TRANSFER + PIPELINE_DEPTH);
+        end
+        lane = lane == 2 ? 4 : (lane + 1) % LANES;
+      end
+    end
+    run_script();
     final_capture();
   endtask
 
@@ -2064,6 +2524,14 @@ module tonsberg_sch_tb;
       fail($sformatf("%s: no program read from %s", name, path));
       return;
     end
+
+    // Traffic before a program has drained. The program names its own tags and numbers its
+    // micro-ops from 0, as the model does.
+    for (int tag = 0; tag < TAGS; tag++) begin
+      reg_free[tag] = 1'b1;
+    end
+    seq_next = 0;
+    seq_retire = 0;
     mix = MIX_FILE;
     gen_enable = 1'b1;
     while (!file_done) begin
@@ -2093,12 +2561,7 @@ module tonsberg_sch_tb;
   task automatic program_phase(input string name);
     mix = MIX_FILE;
     run_program(name);
-    gen_enable = 1'b0;
-    mix = MIX_RANDOM;
-    init_registers();
-    while (loads_outstanding != 0) begin
-      @(negedge clk);
-    end
+    fresh_registers(MIX_RANDOM);
   endtask
 
   task automatic test_from_file(input string name);
@@ -2310,7 +2773,24 @@ module tonsberg_sch_tb;
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "ring_config": test_ring_config();
-      "hold_drain", "producer_distance", "same_base", "preread", "deadlock", "lane_pack": test_from_file(test_name);
+      "hold_drain", "preread", "lane_pack": test_from_file(test_name);
+      "producer_distance": begin
+        test_from_file(test_name);
+        test_age_wrap();
+      end
+      "same_base": begin
+        test_group_collision();
+        file_replays = int'(ring_data[63:48]);
+        file_conflicts = int'(ring_data[79:64]);
+        test_from_file(test_name);
+      end
+      "deadlock": begin
+        test_from_file(test_name);
+        test_replay_room();
+      end
+      "age_wrap": test_age_wrap();
+      "group_collision": test_group_collision();
+      "replay_room": test_replay_room();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
