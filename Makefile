@@ -263,9 +263,10 @@ picture-routed: finish
 SIGNOFF_CHECKS := manufacturability manufacturability-negative scan-shift xcheck own-checks
 FINAL_CHECK_VARS = CHECK_STAGE= CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
     CHECK_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 signoff: views picture-routed
 	@failed=0; summary=""; \
-	if signoff run $(CONFIG) -j $(THREADS); then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
+	if signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); then result=passed; else result=FAILED; failed=$$((failed + 1)); fi; \
 	summary="$$summary$$(printf '%-28s %s' signoff $$result)\n"; \
 	for step in $(SIGNOFF_CHECKS); do \
 	    if $(SUBMAKE) --no-print-directory $$step $(FINAL_CHECK_VARS); then result=passed; \

@@ -1,5 +1,8 @@
 include = "signoff/tonsberg_sch.limits.toml"
 design = "design.json"
+# The timing audit queries every one of the 1,561 ports before and after the exceptions, which
+# took more than the default hour at 107,000 instances.
+patience = 3
 
 [files]
 synth = "build/tonsberg_sch/synth.v"
