@@ -136,7 +136,7 @@ The lower bound of a placement is the largest of:
 - use line + 3 of every bank source (the first read cycle at which the bank holds the value),
 - the active line plus the minimum slack.
 
-The bound is evaluated again in every cycle that a micro-op holds. D3a searches four lines from the bound for all four micro-ops at once, each taking its in-group producers at their lower bounds. D3b accepts them in order. A micro-op whose producer moved off its lower bound, or whose claim collides with an older one's, holds with the younger ones and goes through D3a again in the next cycle. A micro-op that finds nothing in four lines resumes four lines further on. These rules keep a consumer's line at or above its producer's, which the window needs to stay free of deadlock (section 5.4 of the paper).
+The bound is evaluated again in every cycle that a micro-op holds. D3a searches four lines from the bound for all four micro-ops at once, each taking its in-group producers at their lower bounds, and passes on every option that fits, not only the first. D3b takes the micro-ops in order and gives each the first of its options that the older ones of the group left free, on its lane and on its banks, so two micro-ops of a group that read different registers of one bank take consecutive read cycles in the same cycle (review case R13). A micro-op whose producer in the group moved off its lower bound holds with the younger ones and goes through D3a again in the next cycle. A micro-op that finds nothing in four lines resumes four lines further on. These rules keep a consumer's line at or above its producer's, which the window needs to stay free of deadlock (section 5.4 of the paper).
 
 Two bank sources of one micro-op in the same bank with different tags need a pre-read. The micro-op sits on line ``L``, claims the port and its lane in read cycle ``L`` for the pre-read and in ``L+1`` for the issue, and counts its use line from ``L+1``.
 

@@ -90,8 +90,11 @@ module ba_predictor
     end else if (!update_bypass && counter_old != 2'd0) begin
       counter_new = counter_old - 2'd1;
     end
-    update_row_new = update_row_old;
-    update_row_new[2*update_index[1:0] +: 2] = counter_new;
+    // Each counter is written at a constant position, because a part-select written at a variable
+    // position simulates wrongly once the RTL is converted for the mutant runs.
+    for (int slot = 0; slot < 4; slot++) begin
+      update_row_new[2*slot +: 2] = (update_index[1:0] == 2'(slot)) ? counter_new : update_row_old[2*slot +: 2];
+    end
   end
 
   // COUNTER ROWS

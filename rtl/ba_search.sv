@@ -1,4 +1,4 @@
-// D3a search of one micro-op: the first of eight line and read-cycle choices on four lines that fits.
+// D3a search of one micro-op: which of eight line and read-cycle choices on four lines fit the line state.
 module ba_search
   import tonsberg_pkg::*;
 #(
@@ -7,7 +7,6 @@ module ba_search
   input  logic              valid,
   input  logic [LINE_W-1:0] bound,             // lower bound, lines ahead of the active line
   input  logic [5:0]        max_lead,
-  input  logic              sticky,            // bound raised since the group's dependants were set
   input  logic [1:0]        used,              // bit 0 source A, bit 1 source B
   input  logic [1:0]        bypass,            // predicted bypass
   input  logic signed [3:0] distance [2],      // bound minus producer use line, saturated to -8..7
@@ -20,13 +19,11 @@ module ba_search
   input  logic [4:0]        port_b_taken,
   output logic              found,
   output logic              lead_stall,
-  output logic [1:0]        line_offset,
-  output logic              late,
-  output logic              preread,
-  output logic              half,
-  output logic [1:0]        hint,              // bypass hint per source
-  output logic [1:0]        claim,             // port claim per source
-  output logic              moved              // not placed at the bound as dependants assumed
+  output logic [7:0]        option_fit,        // option 2l + 1 reads one line after line l
+  output logic [2:0]        first_read,        // read offset of the first fitting option
+  output logic [1:0][4:0]   hint_at,           // bypass hint per source and read offset
+  output logic [1:0][4:0]   claim_at,          // port claim per source and read offset
+  output logic [4:0]        preread_at         // a pre-read pair when reading at this offset
 );
 
   // SOURCES PER READ CYCLE
@@ -62,9 +59,7 @@ module ba_search
   end
 
   // OPTIONS
-  // Option 2l reads on line l itself, option 2l+1 reads one line later. A pre-read reads source A from
-  // the bank on line l and source B on line l + 1.
-  logic [7:0] option_fit;
+  // A pre-read reads source A from the bank on line l and source B on line l + 1.
   logic [3:0] line_fit;
   logic [3:0] preread_fit;
 
@@ -79,45 +74,27 @@ module ba_search
   end
 
   // FIRST FIT
-  logic [7:0] option_first;
-
   always_comb begin
-    option_first = '0;
+    first_read = '0;
     for (int option = 7; option >= 0; option--) begin
       if (option_fit[option]) begin
-        option_first = 8'(1) << option;
+        first_read = 3'(option / 2 + option % 2);
       end
     end
   end
 
   // RESULT
-  always_comb begin
-    line_offset = '0;
-    late = 1'b0;
-    for (int option = 0; option < 8; option++) begin
-      if (option_first[option]) begin
-        line_offset = 2'(option / 2);
-        late = 1'(option % 2);
-      end
-    end
-  end
-
-  logic [2:0] read_offset;
-
-  assign read_offset = 3'(line_offset) + 3'(late);
   assign found = option_fit != '0;
   assign lead_stall = valid & (9'(bound) > 9'(max_lead));
-  assign preread = found & late & needs_preread[read_offset];
-  assign half = low_taken[line_offset];
-  assign moved = sticky | ~option_first[0];
+  assign preread_at = needs_preread;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      hint[s] = found & from_bypass[s][read_offset];
-      claim[s] = found & from_bank[s][read_offset];
+      hint_at[s] = from_bypass[s];
+      claim_at[s] = from_bank[s];
     end
     if (same_tag) begin
-      claim[1] = 1'b0;
+      claim_at[1] = '0;
     end
   end
 
