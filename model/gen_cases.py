@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import copy
 import random
 import sys
 from collections import deque
@@ -39,7 +40,6 @@ class Builder:
         self.ops = None
         self.released = []
         self.reserved = set()
-        self.mapping_at = {}
 
     def reserve(self, tags):
         for tag in tags:
@@ -540,109 +540,146 @@ def preread_stream(build, rng, old, scratch, groups):
         build.end()
 
 
-def claim_reads(op, build):
-    """Lane cycles and bank reads (cycle, bank, tag) of a micro-op, counted from its line.
+# LINE SEARCH
+# Options from the lower bound in search order, as (line, read cycle): each line on time, then late.
+OPTIONS = [(line, line + late) for line in range(4) for late in (0, 1)]
+COLUMNS = 4
+COLUMN_DEPTH = 2
 
-    Two sources of one bank with different tags take a pre-read: the lane in the line and the
-    next read cycle, source A in the line and source B one later.
+
+def claim_reads(op):
+    """Lane cycles and bank reads (cycle, bank, tag) of a micro-op, counted from its read cycle.
+
+    Two sources of one bank with different tags take a pre-read: the lane in the read cycle and
+    the next one, source A in the read cycle and source B one later.
     """
-    tags = [build.mapping_at[id(op)][arch] for arch in op.sources]
+    tags = [tag for tag, used in ((op.src_a_tag, op.src_a_used), (op.src_b_tag, op.src_b_used)) if used]
     if len(tags) == 2 and bank_of(tags[0]) == bank_of(tags[1]) and tags[0] != tags[1]:
         return [0, 1], [(0, bank_of(tags[0]), tags[0]), (1, bank_of(tags[1]), tags[1])]
     return [0], [(0, bank_of(tag), tag) for tag in tags]
 
 
-def claim_rounds(ops, build):
-    """D3b rounds of the micro-ops of one group placed from the same line on an empty schedule.
+class Schedule:
+    """Claims of the micro-ops placed since the last drain, by absolute line and read cycle.
 
-    Each round accepts the micro-ops in order up to the first whose lane, or a bank read of
-    another tag in the same bank, meets an older one of the round in a read cycle. The rest
-    hold and are placed two lines further on (interface specification, Schedule).
+    Every micro-op takes the first option whose lane cycles are free, whose bank reads meet no
+    other tag of their bank in the same read cycle, and whose line has room in its column. A
+    pre-read reads in its line's read cycle, so it has no late option.
     """
-    rounds = []
-    remaining = list(ops)
-    number = 0
-    while remaining:
-        lanes = set()
-        reads = {}
-        taken = 0
-        for op in remaining:
-            cycles, op_reads = claim_reads(op, build)
-            clash = any((cycle, op.lane) in lanes for cycle in cycles)
-            clash |= any(reads.get((cycle, bank), tag) != tag for cycle, bank, tag in op_reads)
-            if clash:
-                break
-            lanes |= {(cycle, op.lane) for cycle in cycles}
-            for cycle, bank, tag in op_reads:
-                reads[(cycle, bank)] = tag
-            taken += 1
-        rounds += [number] * taken
-        remaining = remaining[taken:]
-        number += 1
-    return rounds
+
+    def __init__(self, rotation):
+        self.lanes = set()       # (read cycle, lane)
+        self.ports = {}          # (read cycle, bank) -> tag
+        self.columns = {}        # (line, column) -> micro-ops
+        self.rotation = rotation
+
+    def fits(self, op, line, read_cycle, column):
+        cycles, reads = claim_reads(op)
+        if any((read_cycle + cycle, op.lane) in self.lanes for cycle in cycles):
+            return False
+        if any(self.ports.get((read_cycle + cycle, bank), tag) != tag for cycle, bank, tag in reads):
+            return False
+        return self.columns.get((line, column), 0) < COLUMN_DEPTH
+
+    def claim(self, op, line, read_cycle, column):
+        cycles, reads = claim_reads(op)
+        self.lanes |= {(read_cycle + cycle, op.lane) for cycle in cycles}
+        for cycle, bank, tag in reads:
+            self.ports[(read_cycle + cycle, bank)] = tag
+        self.columns[(line, column)] = self.columns.get((line, column), 0) + 1
+
+    def place(self, ops, bound):
+        """Read cycle and issue cycle of each micro-op of a group, both counted in lines.
+
+        None if a micro-op finds nothing in reach, and the claims are then left half made.
+        """
+        placed = []
+        for slot, op in enumerate(ops):
+            column = (slot + self.rotation) % COLUMNS
+            preread = len(claim_reads(op)[0]) == 2
+            for line, read_cycle in OPTIONS:
+                if preread and read_cycle != line:
+                    continue
+                if self.fits(op, bound + line, bound + read_cycle, column):
+                    self.claim(op, bound + line, bound + read_cycle, column)
+                    placed.append((bound + read_cycle, bound + read_cycle + int(preread)))
+                    break
+            else:
+                return None
+        self.rotation += len(ops)
+        return placed
+
+
+def claim_group(build, rng, old):
+    # Sources, with a chance of a tag or a bank taken earlier in the group, and lanes that repeat.
+    ops = []
+    chosen = []
+    for _ in range(rng.randint(1, 4)):
+        roll = rng.random()
+        if chosen and roll < 0.3:
+            a = rng.choice(chosen)
+        elif chosen and roll < 0.65:
+            bank = build.bank(rng.choice(chosen))
+            a = rng.choice([arch for arch in old if build.bank(arch) == bank])
+        else:
+            a = rng.choice(old)
+        b = None
+        if rng.random() < 0.4:
+            preread = rng.random() < 0.4
+            others = [arch for arch in old
+                      if (arch != a and build.bank(arch) == build.bank(a)) == preread
+                      and (preread or arch == a or build.bank(arch) != build.bank(a))]
+            b = rng.choice(others)
+        chosen += [a] + ([b] if b is not None else [])
+        lane = rng.choice([spec[2] for spec in ops]) if ops and rng.random() < 0.25 else rng.randrange(LANES)
+        ops.append((a, b, lane))
+    return ops
 
 
 def claims(build, rng, old, scratch, cases):
     # Groups of micro-ops on old registers: lanes that repeat, sources that share a tag, and
     # sources of one bank with different tags, in one micro-op (a pre-read) or in several.
-    # Destinations go to scratch registers, which no source reads. Up to three groups follow
-    # the first, so each waits in the dispatch pipeline while the one ahead of it holds. A
-    # pre-read claims the read cycle after its line, so it comes only in the last group, and
-    # one lane takes one pre-read (the preread case has pre-reads that follow on one lane).
+    # Destinations go to scratch registers, which no source reads, so no micro-op has a producer
+    # in its group and nothing holds. Up to three groups follow the first, one a cycle, and each
+    # meets the claims that the groups ahead of it left on later read cycles.
+    rotation = sum(len(item.ops) for item in build.program if isinstance(item, Group))
     for _ in range(cases):
         build.program.append(Drain())
-        previous_first = None
-        previous_rounds = 0
-        groups = rng.randint(1, 4)
-        for group in range(groups):
-            count = rng.randint(1, 4)
-            ops = []
-            chosen = []
-            preread_lanes = set()
-            for slot in range(count):
-                roll = rng.random()
-                if chosen and roll < 0.3:
-                    a = rng.choice(chosen)
-                elif chosen and roll < 0.65:
-                    bank = build.bank(rng.choice(chosen))
-                    same = [arch for arch in old if build.bank(arch) == bank]
-                    a = rng.choice(same)
-                else:
-                    a = rng.choice(old)
-                b = None
-                if rng.random() < 0.4:
-                    preread = group == groups - 1 and rng.random() < 0.4
-                    others = [arch for arch in old
-                              if (arch != a and build.bank(arch) == build.bank(a)) == preread
-                              and (preread or arch == a or build.bank(arch) != build.bank(a))]
-                    b = rng.choice(others)
-                chosen += [a] + ([b] if b is not None else [])
-                lane = rng.choice([spec[2] for spec in ops]) if ops and rng.random() < 0.25 else rng.randrange(LANES)
-                if b is not None and a != b and build.bank(a) == build.bank(b):
-                    lanes = [lane] + [other for other in range(LANES) if other != lane]
-                    lane = next(other for other in lanes if other not in preread_lanes)
-                    preread_lanes.add(lane)
-                ops.append((a, b, lane))
+        schedule = Schedule(rotation)
+        issued = []
+        for group in range(rng.randint(1, 4)):
+            # A group with a micro-op that finds no line in reach is drawn again, because the
+            # search past four lines is not what these cases check.
+            while True:
+                ops = claim_group(build, rng, old)
+                trial = [MicroOp(lane=lane, src_a_tag=build.mapping[a], src_a_used=True,
+                                 src_b_tag=build.mapping[b] if b is not None else 0, src_b_used=b is not None)
+                         for a, b, lane in ops]
+                if copy.deepcopy(schedule).place(trial, group):
+                    break
             build.begin()
             made = []
             for a, b, lane in ops:
                 dst = rng.choice(scratch) if rng.random() < 0.5 else None
-                op = build.op(dst=dst, a=a, b=b, lane=lane, bank=lane, latency=rng.randint(1, 15),
-                              pc=rng.randrange(512))
-                op.sources = [arch for arch in (a, b) if arch is not None]
-                build.mapping_at[id(op)] = dict(build.mapping)
-                made.append(op)
-            rounds = claim_rounds(made, build)
-            for op, number in zip(made, rounds):
-                issue = 2 * number + len(claim_reads(op, build)[0]) - 1
-                if previous_first is None:
-                    op.timing, op.offset = TIMING_TRANSFER, EARLIEST + issue
-                else:
-                    op.timing, op.reference = TIMING_AFTER, previous_first
-                    op.offset = 1 + 2 * previous_rounds + issue
-            previous_first = made[0]
-            previous_rounds = rounds[-1]
+                made.append(build.op(dst=dst, a=a, b=b, lane=lane, bank=lane, latency=rng.randint(1, 15),
+                                     pc=rng.randrange(512)))
             build.end()
+
+            # Later groups are timed from the nearest earlier group with a micro-op that issues
+            # before them, so a group that goes later than one a cycle is caught.
+            placed = schedule.place(made, group)
+            for op, (_, issue) in zip(made, placed):
+                reference = None
+                for earlier in reversed(issued):
+                    reference = next(((before, cycle) for before, cycle in earlier if cycle < issue), None)
+                    if reference:
+                        break
+                if reference:
+                    op.timing, op.reference, op.offset = TIMING_AFTER, reference[0], issue - reference[1]
+                else:
+                    op.timing, op.offset = TIMING_TRANSFER, EARLIEST + issue - group
+            issued.append([(op, issue) for op, (_, issue) in zip(made, placed)])
+        rotation = schedule.rotation
 
 
 def preread(rng):
@@ -866,8 +903,8 @@ def read_cycle_claims(build, rng):
             build.end()
 
     for _ in range(3):
-        # Two pre-reads on one lane in one group: the second holds and is placed two lines on,
-        # where its lane is free again.
+        # Two pre-reads on one lane in one group: the first takes the lane in the read cycle
+        # after its line, so the second is placed two lines on, where its lane is free again.
         build.program.append(Drain())
         lane, other = rng.sample(range(LANES), 2)
         bank_a, bank_b = rng.sample(range(LANES), 2)

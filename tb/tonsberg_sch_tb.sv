@@ -2370,7 +2370,16 @@ module tonsberg_sch_tb;
     void'(script_op(21, NONE, 22, 3, 15, late, 202, 0));
   endtask
 
-  task automatic replay_room_phase(input string name, input bit roots);
+  // REPLAY ROOM KINDS
+  localparam int ROOM_ONE_ROOT = 0;
+  localparam int ROOM_FOUR_ROOTS = 1;
+  localparam int ROOM_FULL_LEAD = 2;
+  localparam int ROOM_LOAD_DELAY = 1000;
+  localparam int ROOM_LOAD_READERS = 20;
+  localparam int ROOM_FILLERS = 11;
+  localparam int ROOM_READERS = 60;
+
+  task automatic replay_room_phase(input string name, input int kind);
     logic [RING_BITS-1:0] earlier;
     int pc;
     idle_core_reset();
@@ -2379,9 +2388,24 @@ module tonsberg_sch_tb;
     ring_capture_check($sformatf("replay_room %s start", name), 0);
     earlier = ring_data;
     script_clear();
-    script_late_chain(40);
     pc = 210;
-    if (!roots) begin
+    if (kind == ROOM_FULL_LEAD) begin
+      // The lane-5 readers of a late load (r30) keep the window full, so the active line moves
+      // only by evictions, one line in about 17 cycles. Lane-0 groups are placed faster than
+      // that, which lets them claim every lane-0 read cycle up to the maximum lead.
+      script_group();
+      void'(script_op(0, NONE, 30, 5, 1, ROOM_LOAD_DELAY, 299, 0));
+      pc = 300;
+      for (int i = 0; i < ROOM_LOAD_READERS; i++) begin
+        if (i % SLOTS == 0) begin
+          script_group();
+        end
+        void'(script_op(30, NONE, NONE, 5, 1, 0, pc, 0));
+        pc++;
+      end
+    end
+    script_late_chain(40);
+    if (kind == ROOM_ONE_ROOT) begin
       // P (r23) on lane 0 is replayed. Each round adds a link to a hinted chain from P on
       // every lane (r24..r29), then on lane 0 alone, and two links to four lane-0 chains
       // that read their banks (r6..r9).
@@ -2402,7 +2426,7 @@ module tonsberg_sch_tb;
           pc++;
         end
       end
-    end else begin
+    end else if (kind == ROOM_FOUR_ROOTS) begin
       // Four roots on lanes 0 to 3 (r12..r15) are replayed together, and hinted readers of
       // the roots on every lane follow one line apart, as the latencies 1 to 4 of the roots
       // give. Six lane-0 chains (r24..r29) read the lane-0 root and then each other from
@@ -2428,6 +2452,20 @@ module tonsberg_sch_tb;
           pc++;
         end
       end
+    end else begin
+      // P (r23, lane 0, latency 9) is hinted on r22 near the maximum lead and is cancelled.
+      // Lane-0 readers of r22 hold the lane-0 read cycles from r22's bank line up to P's first
+      // bank reader, and readers of P hold the rest up to the lead, so the replayed P can only
+      // go to the far end of the lead, behind more than 40 of its readers.
+      script_group();
+      void'(script_op(22, NONE, 23, 0, 9, 0, 203, 0));
+      for (int i = 0; i < ROOM_FILLERS + ROOM_READERS; i++) begin
+        if (i % SLOTS == 0 || i == ROOM_FILLERS) begin
+          script_group();
+        end
+        void'(script_op(i < ROOM_FILLERS ? 22 : 23, NONE, NONE, 0, 1, 0, pc, 0));
+        pc++;
+      end
     end
     run_script();
     final_capture();
@@ -2443,8 +2481,9 @@ module tonsberg_sch_tb;
   // window fills with more. Cancellations and evictions fill the queue, which must never
   // leave its head unplaced for good.
   task automatic test_replay_room();
-    replay_room_phase("one root", 1'b0);
-    replay_room_phase("four roots", 1'b1);
+    replay_room_phase("one root", ROOM_ONE_ROOT);
+    replay_room_phase("four roots", ROOM_FOUR_ROOTS);
+    replay_room_phase("full lead", ROOM_FULL_LEAD);
   endtask
 
   // A load writes r20 about 300 cycles after its issue. Three lane-0 readers of r20 enter the
