@@ -1,7 +1,7 @@
 tonsberg-sch design review
 ==========================
 
-The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. The status column gives the covering run. A later change to the architecture gets the same review, and R12 is the first such.
+The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. The status column gives the covering run. A later change to the architecture gets the same review, and R12 is the first such. A second reading of the plan against the requirements gave R13 to R17, each with a directed test that was run on the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -84,4 +84,34 @@ The plan was reviewed before any design work, with only the requirements and the
      - serious
      - The macros stand (R0 or MY), so each pin is reached on its own M4 track. The change was reviewed again with the requirements and the plan alone, which found five more cases: the macros' M4 supply stripes then run east-west, parallel to the M8 straps, so the straps over the macros must be vertical; pins of inner slot-row macros must not face a cell-free gap, so the slot macros stand in back-to-back pairs; the macro's y origin must sit on the 48 nm M4 grid; the blockage between banks must go, because the gaps grow to about 29 um; and two 32 um macro rows leave 17.6 um of height at depth 1, so depth 2 no longer fits.
      - second layout pass (run record in runs/), its router marker count and the grid check
-     - open
+     - closed: 0 router markers (r08, r09)
+   * - R13
+     - All lines empty, a full group on four lanes with old sources, micro-ops 0 and 1 reading different registers of bank 0. D3a searches both against the same registered state, so both take read cycle X, and D3b holds micro-ops 1 to 3 for a cycle although the port is free in X+1. Rename never makes up a lost cycle, and with six bank reads a group on random banks almost every group collides.
+     - serious
+     - D3a passes every fitting option of each micro-op, and D3b gives each in group order the first option that the older ones left free. Only a producer in the group that moved still holds its consumers.
+     - testbench ``test=same_base``, step ``group_collision`` (three group kinds that read two registers of one bank, at least 3.9 micro-ops a cycle), with the random-bank rate as a figure
+     - fixed: 1.72 a cycle before, 4.00 after (228acab)
+   * - R14
+     - A lane-0 producer is replayed while every lane-0 read cycle within the maximum lead is claimed by its own consumers. It is placed again only at the far end of the lead, the consumers in the lines before it fill the window, and eviction moves them to the 24-entry replay queue, whose head then cannot be placed either. Once the queue has no room, nothing is evicted and the active line never reaches the producer.
+     - serious
+     - Eviction starts only when the queue has room for it. A replayed micro-op is placed again from the active line plus the minimum slack, not from its producer's use line, so the queue head waits only for a free lane claim, and each line advance brings one into the lead. Both were already in the design.
+     - testbench ``test=deadlock``, step ``replay_room``, with the watchdog; its third phase builds the sequence (a slow drain behind a 1,000-cycle load keeps the window full, every lane-0 read cycle in the lead is claimed when the producer is cancelled, and 45 of its readers lie before its new line, 54 lines ahead)
+     - already handled: every micro-op issues with correct operands and the queue peaks at 9 of 24; with eviction switched off in a scratch copy the phase ends on the watchdog. Not shown: more than one eviction needed per line advance, and bypass cancellations that fill the queue while its head waits
+   * - R15
+     - The plan turned the macros R90, which lays the gates and fins of a FinFET macro across those of the rows. Abstract placement, DRC and LVS do not show it.
+     - serious
+     - Only R0, R180, MX and MY. The macros stand upright (R12).
+     - the floorplan check's ``macros/fin_direction`` item, which fails on a plan or a placement with a turned macro
+     - already handled since r08; the check was added with a failing case
+   * - R16
+     - A load writes back 250 cycles late and wakes three lane-0 readers placed on lines 0, 100 and 200. With 8-bit line numbers compared modulo 256, the three ages form a cycle and a select built on them finds no oldest entry.
+     - serious
+     - Window select orders entries by an age matrix written at insertion, which never wraps. The port arbiter orders by distance behind the active line and always gives one winner a bank. An RTL assertion that compared line numbers was wrong for entries older than 192 lines and now checks only entries that waited less than half a turn.
+     - testbench ``test=producer_distance``, step ``age_wrap`` (a 300-cycle writeback, readers 100 lines apart, issue oldest first from ``W + 5``)
+     - already handled in the design; the assertion was corrected (840dc3f)
+   * - R17
+     - The ring writes a minimum slack of 0 during traffic, so D4 writes a row that the drain has already read and the micro-op is lost, or a maximum lead of 64, which maps line L+64 onto row L before it drains.
+     - serious
+     - The ring unit floors the slack at 3 and clamps the lead to 8 to 56 and to at least the slack plus 5, as the interface's register table says.
+     - testbench ``test=ring_config``, step ``config_traffic`` (slack 0 and lead 63 written while groups flow, every issue cycle checked)
+     - already handled
