@@ -52,11 +52,11 @@ Dispatch pipeline
    * - D2
      - each line as the maximum of the active line plus the minimum slack and the sources' use lines, chained across the group
    * - D3a
-     - four-line search from each micro-op's lower bound, all four micro-ops in parallel against registered state
+     - four-line search from each micro-op's lower bound, all four micro-ops in parallel against registered state, every fitting option kept
    * - D3b
-     - acceptance in order, use-line table written, claims registered
+     - one option per micro-op in group order, acceptance in order, use-line table written
    * - D4
-     - slot rows written, one half-row in each macro
+     - slot rows written, one half-row in each macro, and the group's claims written into the line state
 
 ``disp_ready`` comes from a register, so the block holds a one-group skid buffer.
 
@@ -136,7 +136,9 @@ The lower bound of a placement is the largest of:
 - use line + 3 of every bank source (the first read cycle at which the bank holds the value),
 - the active line plus the minimum slack.
 
-The bound is evaluated again in every cycle that a micro-op holds. D3a searches four lines from the bound for all four micro-ops at once, each taking its in-group producers at their lower bounds, and passes on every option that fits, not only the first. D3b takes the micro-ops in order and gives each the first of its options that the older ones of the group left free, on its lane and on its banks, so two micro-ops of a group that read different registers of one bank take consecutive read cycles in the same cycle (review case R13). A micro-op whose producer in the group moved off its lower bound holds with the younger ones and goes through D3a again in the next cycle. A micro-op that finds nothing in four lines resumes four lines further on. These rules keep a consumer's line at or above its producer's, which the window needs to stay free of deadlock (section 5.4 of the paper).
+The bound is evaluated again in every cycle that a micro-op holds. D3a searches four lines from the bound for all four micro-ops at once, each taking its in-group producers at their lower bounds, and passes on every option that fits, not only the first. D3b takes the micro-ops in order and gives each the first of its options that the older ones of the group left free, on its lane and on its banks, so two micro-ops of a group that read different registers of one bank take consecutive read cycles in the same cycle (review case R13). Two options conflict when they claim one lane, or one bank port for two different tags, in one read cycle, counting both read cycles of a pre-read. The conflicts are found beforehand for every pair of micro-ops and options, so the serial part of D3b is one masked pick of eight options per micro-op. A micro-op holds with the younger ones and goes through D3a again in the next cycle when no option is left, when its lead is exceeded, when its producer's final use line differs from the assumed one, or when an in-group producer took another option than reading on its bound. A micro-op that finds nothing in four lines resumes four lines further on. These rules keep a consumer's line at or above its producer's, which the window needs to stay free of deadlock (section 5.4 of the paper).
+
+The claims of an accepted group are registered and written into the line state in D4, with its slot rows, so the minimum slack is unchanged. D3a searches against the line state and that register, whose tags let a source share a read with the group one or two ahead. The group in D3b settles its options late in the cycle, so its claims are mapped into the search windows of the next group, registered with them and taken off that group's options in its D3b.
 
 Two bank sources of one micro-op in the same bank with different tags need a pre-read. The micro-op sits on line ``L``, claims the port and its lane in read cycle ``L`` for the pre-read and in ``L+1`` for the issue, and counts its use line from ``L+1``.
 
@@ -414,6 +416,29 @@ The first synthesis of the whole block (run r01 in runs/) came out at nearly twi
      - 30,551
    * - outline, width x height (um)
      - core 247.05 x 123.66, die 249.21 x 125.82
+
+At RTL freeze
+~~~~~~~~~~~~~
+
+RTL freeze was declared at commit 228acab, after the placement fix of review case R13. From then on an RTL change needs a reason from a report, a review or a failing test. The floorplan derives the outline from the synthesized area at 46%, so the outline of the frozen RTL is the one below (run r10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - at freeze (run r10)
+   * - standard cells at synthesis
+     - 92,140 (91,416 logic, 695 buffers, 19 ties, 10 macros)
+   * - flops on ``clk`` / on ``ring_clk``
+     - 11,864 / 133
+   * - synthesized area, cells and macros (um2)
+     - 14,784
+   * - core, width x height (um)
+     - 253.584 x 126.900 (32,180 um2), 1.998 to 1
+   * - die, width x height (um)
+     - 255.744 x 129.060 (33,006 um2)
+   * - utilization
+     - 45.9% synthesized, 51.1% placed with scan, taps and buffers
 
 Placement of the units
 ~~~~~~~~~~~~~~~~~~~~~~
