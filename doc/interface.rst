@@ -364,4 +364,4 @@ The bypass predictor has 512 two-bit counters, indexed by ``disp_pc_hash`` XOR t
 Throughput
 ----------
 
-The block accepts four micro-ops per cycle (3.2 G/s at 1.25 ns) when rename sends full groups whose four micro-ops are on four different lanes, whose sources need at most six distinct bank reads per group (1.5 per micro-op) with no bank read more than once a cycle on average, and whose sources were written back at least eight cycles before the group is sent. Two micro-ops of one group may read different registers of one bank. With six reads a group on banks drawn at random, every port is busy in every read cycle on average, so reads queue behind the busiest bank and the rate falls (2.44 micro-ops a cycle in the testbench's ``group_collision`` step). Issue peaks at six micro-ops per cycle.
+The block accepts four micro-ops per cycle (3.2 G/s at 1.25 ns) when rename sends full groups whose four micro-ops are on four different lanes, whose sources need at most six distinct bank reads per group (1.5 per micro-op) with no bank read more than once a cycle on average, and whose sources were written back at least eight cycles before the group is sent. Two micro-ops of one group may read different registers of one bank. With six reads a group on banks drawn at random, every port is busy in every read cycle on average, so reads queue behind the busiest bank and the rate falls (2.70 micro-ops a cycle in the testbench's ``group_collision`` step, run r10). Issue peaks at six micro-ops per cycle.
