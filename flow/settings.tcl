@@ -59,7 +59,7 @@ set tap_distance 25.0
 set m5_strap {0.12 0.072 5.4 0.3}           ;# width spacing pitch offset
 set m6_strap {0.288 0.096 5.4 0.513}
 set m7_strap_pitch_tracks 24                ;# a multiple of the reservation step
-set m8_strap {2.0 0.7 5.4 1.0}
+set m8_strap {2.0 1.0 6.0 1.0}
 set m9_strap {1.6 1.6 10.8 1.0}
 set macro_m5_strap {0.12 0.072 2.4 0.6}
 set macro_m6_strap {0.288 0.096 2.4 0.6}
