@@ -96,3 +96,23 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - 0
      - 16,850 cells, 55% of the core
      - standing macros route clean; IR drop 5.3% and 4.8% is the next fix
+   * - r09
+     - 2d8ee2a
+     - whole sign-off on the routed design, RTL before freeze
+     - +56.4 (sign-off)
+     - 0
+     - +1.0 (sign-off, FF)
+     - 27 tracks, no edge short
+     - 0
+     - 14,612 cells, 55.2% of the die
+     - IR drop met with denser M7 and M8 straps; timing audit past its hour; trunk pieces below M6 from the denser M7
+   * - r10
+     - 3c7464a
+     - frozen RTL to GDS, sign-off without the timing audit, recorded
+     - +74.1 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 8 tracks, no edge short
+     - 0
+     - 15,032 cells, 54.0% of the die
+     - 24 groups pass; 16 trunk pieces below M6 stay open; M8 spacing too small for the grid check
