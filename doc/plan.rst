@@ -533,7 +533,7 @@ The first sign-off of the routed design (run r08) measured 5.3% on VDD and 4.8% 
 - The sign-off adds the 3 mW to the macro's own Liberty power (4.4 mW from its clock pin on the workload), so each macro is analysed at 7.4 mW, or 10.6 mA. That is a conservative reading of the requirement, and we keep the grid to it.
 - The M7 straps are single minimum-width wires (32 nm, about 12.5 ohm/um), and with one pair every 84 tracks the current from an M8 strap had to run up to 5 um along one of them to reach the macro's M6 straps.
 
-With M7 pairs every 12 tracks (0.77 um) and M8 pairs every 5.4 um instead of 10.8 um, run r09 read 2.78% on VDD and 2.55% on VSS. That many M7 straps left the clock trunks too few places to change tracks on M7, and the router stepped some trunks through M5 and M4 (run r09). The grid now has M7 pairs every 24 tracks (1.54 um), M8 pairs every 6.0 um at 2.0 um width with 1.0 um between them (M8 carries no signal, and wires of the block's width need 1.0 um of spacing), and the macro grid as before. A trial solve with the router's own drop analysis on the r09 database, with the same feed points and cell powers, read 2.16% and 1.91% for this grid against 2.16% and 1.94% for the r09 grid, which sign-off read as 2.78% and 2.55%. Run r10, with M8 pairs every 5.4 um at 0.7 um spacing, read 2.53% and 2.32% at sign-off.
+With M7 pairs every 12 tracks (0.77 um) and M8 pairs every 5.4 um instead of 10.8 um, run r09 read 2.78% on VDD and 2.55% on VSS. That many M7 straps left the clock trunks too few places to change tracks on M7, and the router stepped some trunks through M5 and M4 (run r09). The grid now has M7 pairs every 24 tracks (1.54 um), M8 pairs every 6.0 um at 2.0 um width with 1.0 um between them (M8 carries no signal, and wires of the block's width need 1.0 um of spacing), and the macro grid as before. A trial solve with the router's own drop analysis on the r09 database, with the same feed points and cell powers, read 2.16% and 1.91% for this grid against 2.16% and 1.94% for the r09 grid, which sign-off read as 2.78% and 2.55%. Run r10, with M8 pairs every 5.4 um at 0.7 um spacing, read 2.53% and 2.32% at sign-off. Run r11, with the grid as it now stands, read 2.90% and 2.25%, worst at the slot-row macros, so VDD has 0.1 point left.
 
 Size driver
 -----------

@@ -116,3 +116,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - 0
      - 15,032 cells, 54.0% of the die
      - 24 groups pass; 16 trunk pieces below M6 stay open; M8 spacing too small for the grid check
+   * - r11
+     - 584a0d3
+     - frozen RTL to GDS with M8 at 1.0 um spacing; grid, power, IR, DRC and routing checked
+     - not rerun
+     - not rerun
+     - not rerun
+     - not read
+     - 0
+     - not rerun
+     - IR 2.90% and 2.25%, 0.1 point left on VDD at the slot-row macros
