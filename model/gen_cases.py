@@ -1015,6 +1015,62 @@ def wake_in_eviction(build, count, delay):
         build.group([dict(a=20, b=22, lane=lane, pc=5) for lane in later[first:first + 4]])
 
 
+def evict_wake(rng):
+    # Two sweeps of wake_during_eviction, each closed by a check that reads the counters. C is
+    # the oldest entry first, then the youngest when it wakes, with 0, 3 or 6 younger entries
+    # evicted ahead of it.
+    build = Builder(rng)
+    build.load_all(spread)
+    build.program.append(Config(CONFIG_NO_PREDICTOR))
+    for turn in (-2, -1, 0, 1, 3, 5, 7, 8, 9, 11):
+        wake_during_eviction(build, rng, turn, None)
+    build.program.append(Drain())
+    build.program.append(Check(CHECK_NO_REPLAY))
+    for younger in (0, 3, 6):
+        for turn in range(younger - 2, younger + 1):
+            wake_during_eviction(build, rng, turn, younger)
+    build.program.append(Drain())
+    build.program.append(Check(CHECK_NO_REPLAY))
+    build.program.append(Config(CONFIG_RESET))
+    build.readout()
+    return build.program
+
+
+# The line after the window's sixteen entries is refused from 20 cycles after the producers'
+# transfer, so the window evicts from cycle 36 on, one entry a cycle, eight in all.
+EVICT_WAKE_FIRST = 36
+EVICT_WAKE_BLOCKER_DELAY = 60
+
+
+def wake_during_eviction(build, rng, turn, younger):
+    # B (r20) writes back 60 cycles late and holds every entry but C, which reads P (r21) on
+    # lane 5 and no other source. P writes back in W, so that C wakes in W + 1, turn cycles
+    # after the first eviction, and C must issue in W + 5. With younger None, C is the oldest
+    # entry. Otherwise P's latency of 5 puts C on a later line than the other readers of B,
+    # and T (r23) puts younger readers of B after it, so that C is the youngest waiting entry
+    # once they are evicted. Readers of B and S (r22) then form a line of eight that does not
+    # fit.
+    latency = 1 if younger is None else 5
+    delay = EVICT_WAKE_FIRST + turn - latency - EARLIEST - 1
+    build.program.append(Drain())
+    build.begin()
+    build.op(dst=20, a=0, bank=0, latency=1, delay=EVICT_WAKE_BLOCKER_DELAY, pc=rng.randrange(512),
+             timing=TIMING_TRANSFER, offset=EARLIEST)
+    producer = build.op(dst=21, a=1, bank=1, latency=latency, delay=delay, pc=rng.randrange(512),
+                        timing=TIMING_TRANSFER, offset=EARLIEST)
+    build.op(dst=22, a=2, bank=2, latency=8, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+    build.op(dst=23, a=3, bank=3, latency=6, pc=rng.randrange(512), timing=TIMING_TRANSFER, offset=EARLIEST)
+    build.end()
+    older = 15 - (younger or 0)
+    specs = [dict(a=20, lane=index % LANES) for index in range(older)]
+    consumer = dict(a=21, lane=5, timing=TIMING_WRITEBACK, reference=producer, offset=5)
+    specs.insert(0 if younger is None else older, consumer)
+    specs += [dict(a=20, b=23, lane=index % 5) for index in range(younger or 0)]
+    specs += [dict(a=20, b=22, lane=index % 5) for index in range(8)]
+    for first in range(0, len(specs), 4):
+        build.group([dict(pc=rng.randrange(512), **spec) for spec in specs[first:first + 4]])
+
+
 def lane_pack(rng):
     # Eight independent micro-ops on lanes 0..2 fill one line's worth of groups, and their
     # consumers on lanes 3..5 follow. Results arrive on time and never meet on a lane.
@@ -1224,6 +1280,7 @@ CASES = {
     "shared_tag": shared_tag,
     "predictor": predictor,
     "predictor_reset": predictor_reset,
+    "evict_wake": evict_wake,
 }
 
 

@@ -393,6 +393,15 @@ module tonsberg_sch_tb;
   int next_timing;
   int unsigned next_timing_seq;
   int next_timing_offset;
+  int operand_errors;
+
+  // consumers of a late writeback, reported while wake_report is set
+  localparam int WAKE_SPAN = 4;
+  bit wake_report;
+  int wake_part;
+  int wake_timed;
+  int wake_missed;
+  int wake_near;
 
   // latency and burst measurements
   int latency_from;
@@ -563,13 +572,16 @@ module tonsberg_sch_tb;
     end
     value = reg_value[tag];
     if (!reg_written[tag]) begin
+      operand_errors++;
       fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued before source %s (tag %0d) was written back",
                      k, lane, r, entry_seq[r], name, tag));
     end else if (seen !== reg_value[tag]) begin
+      operand_errors++;
       fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: operand %s (tag %0d) expected %h seen %h",
                      k, lane, r, entry_seq[r], name, tag, reg_value[tag], seen));
     end
     if (entry_has_expect[r] && model_value !== reg_value[tag]) begin
+      operand_errors++;
       fail($sformatf("cycle %0d rob %0d seq %0d: model gives %h for operand %s, bench register holds %h",
                      k, r, entry_seq[r], model_value, name, reg_value[tag]));
     end
@@ -658,6 +670,34 @@ module tonsberg_sch_tb;
       fail($sformatf("cycle %0d lane %0d rob %0d seq %0d: issued in cycle %0d, the %s rule gives %0d (transfer %0d, reference seq %0d issued %0d)",
                      k, lane, r, entry_seq[r], k, rule, expected, transfer, entry_timing_seq[r], seq_issue[reference]));
     end
+    if (wake_report && entry_timing[r] == TIMING_WRITEBACK) begin
+      report_wake(k, r, seq_writeback[reference], expected);
+    end
+  endtask
+
+  // The bench cannot see evictions by the cycle, so it counts the cycles around W in which
+  // dispatch stalled. With the predictor off and no group on the pins, dispatch stalls only
+  // while the replay queue holds evicted entries, from the cycle after the first eviction.
+  task automatic report_wake(input int k, input int r, input int writeback, input int expected);
+    int held;
+    string part;
+    string outcome;
+    held = history_stall[(writeback + WAKE_SPAN) % HISTORY] - history_stall[(writeback - WAKE_SPAN - 1) % HISTORY];
+    wake_timed++;
+    outcome = "on time";
+    if (k != expected) begin
+      wake_missed++;
+      outcome = $sformatf("late by %0d", k - expected);
+    end
+    if (held > 0) begin
+      wake_near++;
+    end
+    part = "youngest waiting entry";
+    if (wake_part == 0) begin
+      part = "oldest entry";
+    end
+    $display("evict_wake %s: seq %0d, W %0d, issued %0d, W + 5 %0d, %s, dispatch stalled in %0d of cycles W - %0d to W + %0d",
+             part, entry_seq[r], writeback, k, expected, outcome, held, WAKE_SPAN, WAKE_SPAN);
   endtask
 
   task automatic take_issue(input int k, input int lane, input int r, input logic [63:0] seen_a,
@@ -2549,6 +2589,7 @@ module tonsberg_sch_tb;
     endcase
     file_replays = int'(data[63:48]);
     file_conflicts = int'(data[79:64]);
+    wake_part++;
   endtask
 
   // Runs one program from tests/cases until the block has drained after its last record.
@@ -2620,6 +2661,46 @@ module tonsberg_sch_tb;
     end else begin
       $display("shared_tag: pass, %0d issue cycles on the schedule and every operand correct",
                timing_checks - checks_before);
+    end
+  endtask
+
+  // A consumer C of a late writeback in W wakes while the window evicts, or just before or
+  // after, and must issue in W + 5 as the oldest ready micro-op of its lane. C is the oldest
+  // entry in the program's first part and the youngest waiting one, which eviction would
+  // take, in the second. Each part ends with a check record.
+  task automatic test_evict_wake();
+    int checks_before;
+    int errors_before;
+    int operands_before;
+    int evictions;
+    logic [RING_BITS-1:0] earlier;
+    idle_core_reset();
+    file_replays = 0;
+    file_conflicts = 0;
+    earlier = '0;
+    checks_before = timing_checks;
+    errors_before = errors;
+    operands_before = operand_errors;
+    wake_part = 0;
+    wake_timed = 0;
+    wake_missed = 0;
+    wake_near = 0;
+    wake_report = 1'b1;
+    run_program("evict_wake");
+    wake_report = 1'b0;
+    final_capture();
+    evictions = counter_delta(95, earlier);
+    if (wake_missed != 0 || wake_timed == 0 || evictions == 0 || wake_near == 0 || errors != errors_before) begin
+      $display("evict_wake: FAIL, %0d of %0d woken consumers missed W + 5, %0d with dispatch stalled near W, %0d evictions, %0d operand errors, %0d errors in all",
+               wake_missed, wake_timed, wake_near, evictions, operand_errors - operands_before, errors - errors_before);
+      fail($sformatf("evict_wake: %0d of %0d woken consumers missed W + 5, %0d with dispatch stalled near W, %0d evictions, %0d errors in all",
+                     wake_missed, wake_timed, wake_near, evictions, errors - errors_before));
+      if (evictions == 0 || wake_near == 0) begin
+        fail("evict_wake: no eviction near any W, so the case did not arise");
+      end
+    end else begin
+      $display("evict_wake: pass, %0d woken consumers issued in W + 5, %0d with dispatch stalled near W, %0d evictions, %0d issue cycles on the schedule and every operand correct",
+               wake_timed, wake_near, evictions, timing_checks - checks_before);
     end
   endtask
 
@@ -2765,6 +2846,9 @@ module tonsberg_sch_tb;
     timing_checks = 0;
     timing_failures = 0;
     timed_accepted = 0;
+    operand_errors = 0;
+    wake_report = 1'b0;
+    wake_part = 0;
     next_timing = TIMING_NONE;
     next_timing_seq = 0;
     next_timing_offset = 0;
@@ -2854,11 +2938,13 @@ module tonsberg_sch_tb;
       "deadlock": begin
         test_from_file(test_name);
         test_replay_room();
+        test_evict_wake();
       end
       "age_wrap": test_age_wrap();
       "group_collision": test_group_collision();
       "shared_tag": test_shared_tag();
       "replay_room": test_replay_room();
+      "evict_wake": test_evict_wake();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
