@@ -1,7 +1,7 @@
 tonsberg-sch design review
 ==========================
 
-The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. The status column gives the covering run. A later change to the architecture gets the same review, and R12 is the first such. A second reading of the plan against the requirements gave R13 to R17, each with a directed test that was run on the design as it then stood. R18 was seen in a bench run (r06) and decided after RTL freeze with a directed test.
+The plan was reviewed before any design work, with only the requirements and the plan as input, from three sides: ordinary operation, limits and mode changes, and budgets. Every finding below comes with a case that fails on the plan as it then stood, and the plan has since been changed to fix each one. The use-line and bank offsets, the bypass stages, the slot format, the pin counts and the outline arithmetic were recomputed and held. The status column gives the covering run. A later change to the architecture gets the same review, and R12 is the first such. A second reading of the plan against the requirements gave R13 to R17, each with a directed test that was run on the design as it then stood. R18 was seen in a bench run (r06) and decided after RTL freeze with a directed test. R19 was found by reading the released window RTL, shown by a directed test on release 1.0 and fixed in release 1.1, whose layout is a functional ECO on the layout of 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +121,9 @@ The plan was reviewed before any design work, with only the requirements and the
      - Kept, and the interface's Schedule section now states the reach: sources with one tag share a claim when the later line is chosen at most two cycles after the earlier one, and a later reader takes its next fitting read cycle, one cycle later in an idle block, with correct operands and no hold. Tags on every claim of the 64 lines would cost about 7,000 flops (12 bank ports a line, 9-bit tags) and a tag compare on every port of the search, for one cycle in a case that the sustained workload does not meet.
      - testbench ``test=same_base``, step ``shared_tag`` (nine layouts, Y's group 0 to 4 cycles after X's, four times each, 283 issue cycles and every operand checked), and ``test=workload``
      - decided: the first run against the former sentence failed on 20 of 283 issue cycles, each Y one cycle late from three cycles back and never more; against the stated reach all 283 pass and the workload gives 3.2 G/s (bench)
+   * - R19
+     - The window refuses a line for 16 cycles with nothing selected and is armed, so it evicts its youngest waiting entry each cycle until the line fits. While armed, no waiting entry may be selected. C, a bank consumer whose source is written back in W during that time, is the oldest ready micro-op of its lane and still issues only once the line fits, up to 9 cycles after ``W + 5``. If C is also the youngest waiting entry, it is evicted in the cycle it wakes, placed again from the replay queue and issues 30 to 36 cycles late.
+     - serious
+     - Waiting entries stay selectable while the window is armed. Eviction takes the youngest waiting entry that was not ready in the last cycle, from the registered readiness, and it pauses for a cycle in which that entry is woken. An evicted entry therefore cannot request and is never in flight as well. The replay queue keeps its bound, because a lane still selects only while ``replay_free`` covers every selection in flight plus one eviction.
+     - testbench ``test=deadlock``, step ``evict_wake`` (C as the oldest entry, then as the youngest waiting one, woken from two cycles before the first eviction to eleven after, 19 consumers timed against ``W + 5``), and the RTL assertions on selection and eviction
+     - fixed in release 1.1: 13 of 19 consumers late on release 1.0, all 19 on time after the fix, every operand correct in both (run r16)
