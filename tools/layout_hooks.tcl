@@ -4,3 +4,11 @@
 proc route_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# The router's own netlist update on a routed design: registers, macros and ports take the
+# signals of the new netlist, and every cell and wire that still serves stays. New cells are
+# placed and globally routed, and only the paths that the change cost slack are repaired,
+# timed on the extracted wires of the unchanged nets. Detailed routing follows.
+proc change_netlist {netlist extract_args setup_margin} {
+    update_layout -extract_args $extract_args -setup_margin $setup_margin $netlist
+}

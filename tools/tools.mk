@@ -55,13 +55,14 @@ LOG_PATTERNS = tools/log_patterns.txt
 eqcheck: equivalence
 
 EQUIV_DIR = $(BUILD)/eqcheck
+EQUIV_HINTS = $(BUILD)/synth_stages
 EQUIV_BUDGET_S = 900
 
 EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
     && gatesyn ref --top $(DESIGN) $(foreach lib,$(LAYOUT_LIB_FILES),--lib $(lib)) $(addprefix -I,$(RTL_INCLUDES)) \
         --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
     && $(PYTHON) scripts/remove_port.py --port scan_out $(1) $(EQUIV_DIR)/in/net.v \
-    && cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/in/stages \
+    && cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages \
     && { echo "input_paths:"; \
          echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
          echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
