@@ -63,10 +63,31 @@ ROUTE_STAGES := cts route eco
 database_cts := 7_cts
 database_route := 8_route
 database_eco := 9_eco
-ROUTED := $(BUILD)/$(database_$(lastword $(ROUTE_STAGES)))
 FINAL := $(BUILD)/final
 VIEWS := $(BUILD)/views
-FINISH_SCRIPTS := finish views picture_routed
+FINISH_SCRIPTS := finish views picture_routed window_eco
+
+# RELEASES
+# Release 1.1 is a functional ECO on the routed layout of release 1.0 (commit 9335633). The
+# base layout is the flow's own, built from the RTL as released: release/1.0/ holds the RTL
+# files that have changed since, and the base build takes them in place of the current ones,
+# with the thread count of the released run. The ECO stage has its thread count pinned too,
+# since the router's results follow it. LAYOUT_SOURCE=flow builds the final database from the
+# current RTL by the whole flow instead.
+LAYOUT_SOURCE := eco
+BASE_BUILD := build/base
+BASE_THREADS := 6
+ECO_THREADS := 7
+BASE_RTL_FILES = $(foreach file,$(RTL_FILES),$(or $(wildcard release/1.0/$(notdir $(file))),$(file)))
+ifeq ($(LAYOUT_SOURCE),eco)
+ROUTED := $(BUILD)/10_window_eco
+ROUTED_TARGET := window-eco
+FINAL_CHAINS := $(BASE_BUILD)/scan_chains.txt
+else
+ROUTED := $(BUILD)/$(database_$(lastword $(ROUTE_STAGES)))
+ROUTED_TARGET := route
+FINAL_CHAINS := $(BUILD)/scan_chains.txt
+endif
 FLOW_SHARED = $(filter-out $(addprefix $(FLOW_DIR)/,$(addsuffix .tcl,$(LAYOUT_STAGES) $(ROUTE_STAGES) $(FINISH_SCRIPTS) picture)),$(wildcard $(FLOW_DIR)/*.tcl))
 
 include tools/tools.mk
@@ -192,6 +213,12 @@ negative: place
 	    --expect "illegal_macros [1-9]" --expect "unconnected_supplies [1-9]" \
 	    -- $(CHECK_FLOW) --audit $(NEGATIVE)/audit_func.txt --logs $(NEGATIVE)/audit_func.log || missed=1; \
 	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_floorplan_cases.sh || missed=1; \
+	$(EXPECT) --expect "blamed cell _126483_ .* is not one that the ECO added" \
+	    -- $(ECO_PROOF) --equal tests/cases/eco/equal.json --differs tests/cases/eco/base_cell.json \
+	    --changes tests/cases/eco/changes.txt --report $(NEGATIVE)/eco_proof_base_cell.txt || missed=1; \
+	$(EXPECT) --expect "current RTL: the proof ended INCONCLUSIVE" --expect "released RTL: the proof ended EQUIVALENT" \
+	    -- $(ECO_PROOF) --equal tests/cases/eco/undecided.json --differs tests/cases/eco/equal.json \
+	    --changes tests/cases/eco/changes.txt --report $(NEGATIVE)/eco_proof_undecided.txt || missed=1; \
 	exit $$missed
 
 # CI
@@ -214,9 +241,37 @@ ci:
 .PHONY: $(addprefix stage-,$(ROUTE_STAGES)) route finish views manufacturability manufacturability-negative picture-routed picture-placed
 route: stage-$(lastword $(ROUTE_STAGES))
 
+# FUNCTIONAL ECO
+# The base layout is built to its routed database, and the synthesized netlist of the current
+# RTL is given the base layout's scan chains. The ECO stage then changes the routed base to
+# that netlist, keeping every cell and wire that still serves.
+.PHONY: base window-eco
+base:
+	$(SUBMAKE) --no-print-directory finish BUILD=$(BASE_BUILD) LAYOUT_SOURCE=flow THREADS=$(BASE_THREADS) \
+	    "RTL_FILES=$(BASE_RTL_FILES)"
+
+ECO_NETLIST = $(BUILD)/eco_netlist.v
+ECO_INPUTS = $(BASE_BUILD)/9_eco.odb $(BASE_BUILD)/scan_chains.txt $(BASE_BUILD)/final.v $(BUILD)/synth.v \
+    $(FLOW_DIR)/window_eco.tcl $(FLOW_SHARED) $(SDC_FILES) scripts/scan_netlist.py tools/tools.mk $(LAYOUT_HOOKS)
+ECO_OUTPUTS = $(ROUTED).odb $(ROUTED).def $(BUILD)/window_eco_changes.txt
+window-eco: THREADS = $(ECO_THREADS)
+window-eco: base synth
+	@if $(STAMP) check $(BUILD)/window_eco.stamp --in $(ECO_INPUTS) --text "$(LAYOUT_VERSION)" --out $(ECO_OUTPUTS); then \
+	    echo "window-eco: inputs unchanged"; \
+	else \
+	    rm -f $(ECO_OUTPUTS); \
+	    $(PYTHON) scripts/scan_netlist.py --netlist $(BUILD)/synth.v --chains $(BASE_BUILD)/scan_chains.txt \
+	        --layout $(BASE_BUILD)/final.v -o $(ECO_NETLIST); \
+	    ECO_NETLIST=$(ECO_NETLIST) BASE_DB=$(BASE_BUILD)/final.odb \
+	        $(call LAYOUT_RUN,window_eco,$(FLOW_DIR)/window_eco.tcl,$(BASE_BUILD)/9_eco.odb,$(ROUTED)) \
+	        2>&1 | tee $(LOGS)/window_eco.log; \
+	    for file in $(ECO_OUTPUTS); do test -f $$file || { echo "window-eco: $$file was not written"; exit 1; }; done; \
+	    $(STAMP) write $(BUILD)/window_eco.stamp --in $(ECO_INPUTS) --text "$(LAYOUT_VERSION)" --out $(ECO_OUTPUTS); \
+	fi
+
 FINISH_INPUTS = $(ROUTED).odb $(FLOW_DIR)/finish.tcl $(FLOW_SHARED) $(SDC_FILES) tools/tools.mk
 FINISH_OUTPUTS = $(FINAL).odb $(FINAL).def $(FINAL).v $(VIEWS)/$(DESIGN)_pg.v $(VIEWS)/$(DESIGN).raw.lef
-finish: route
+finish: $(ROUTED_TARGET)
 	@if $(STAMP) check $(BUILD)/finish.stamp --in $(FINISH_INPUTS) --text "$(LAYOUT_VERSION)" --out $(FINISH_OUTPUTS); then \
 	    echo "finish: inputs unchanged"; \
 	else \
@@ -375,6 +430,23 @@ handoff-negative: $(HANDOFF_STAGE)
 	echo "handoff-negative: $$caught caught, $$missed missed"; \
 	exit $$missed
 
+# ECO PROOFS
+# The final netlist is proved equal to the current RTL, set up as the flow's own proof. Against
+# the RTL of release 1.0 the same proof must fail, and the cell that it blames must be one that
+# the ECO added. Each proof writes its report whether it passes or not, and the judge reads both.
+ECO_PROOF = $(PYTHON) scripts/eco_proof.py
+ECO_PROOF_DIR = $(BUILD)/eqcheck_final
+.PHONY: eco-equivalence eco-proof
+eco-proof:
+	-$(call EQUIV_RUN,$(FINAL).v) > $(EQUIV_DIR).log 2>&1
+eco-equivalence: finish
+	@mkdir -p $(BUILD)/checks
+	@$(SUBMAKE) --no-print-directory eco-proof EQUIV_DIR=$(ECO_PROOF_DIR)
+	@$(SUBMAKE) --no-print-directory eco-proof EQUIV_DIR=$(ECO_PROOF_DIR)_base \
+	    "RTL_FILES=$(BASE_RTL_FILES)" EQUIV_HINTS=$(BASE_BUILD)/synth_stages
+	$(ECO_PROOF) --equal $(ECO_PROOF_DIR)/report.json --differs $(ECO_PROOF_DIR)_base/report.json \
+	    --changes $(BUILD)/window_eco_changes.txt --report $(BUILD)/checks/eco_proof.txt
+
 # MANUFACTURABILITY
 # One report from the routed database: the reserved M7 tracks, the padding and the clock trunks.
 manufacturability: finish
@@ -399,7 +471,7 @@ picture-placed: place
 # The whole flow to GDS, the sign-off command, then the project's own checks on the final
 # database. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := manufacturability manufacturability-negative scan-shift xcheck own-checks handoff
-FINAL_CHECK_VARS = CHECK_STAGE= HANDOFF_STAGE= CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v \
+FINAL_CHECK_VARS = CHECK_STAGE= HANDOFF_STAGE= CHECK_DB=$(FINAL).odb CHECK_NETLIST=$(FINAL).v CHECK_CHAINS=$(FINAL_CHAINS) \
     CHECK_SPEF_SLOW=$(VIEWS)/$(DESIGN)_slow.spef CHECK_SPEF_FAST=$(VIEWS)/$(DESIGN)_fast.spef
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from a whole run.
 signoff: views picture-routed

@@ -9,6 +9,14 @@ synth = "build/tonsberg_sch/synth.v"
 def = "build/tonsberg_sch/final.def"
 gds = "build/tonsberg_sch/final.gds"
 
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which the flow rebuilds
+# from the released RTL under build/base. The ports, pins, outline, clock tree and power straps
+# stay as they were, so chip integration only swaps the views.
+[frozen]
+start = "build/base/final.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+
 # The chip's bumps sit over the M9 straps, each rail's 50 um apart, VSS offset from VDD by half
 # the pitch in both directions. Each bump feeds the strap of its rail under it.
 [power]
