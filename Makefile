@@ -435,7 +435,7 @@ handoff-negative: $(HANDOFF_STAGE)
 # the RTL of release 1.0 the same proof must fail, and the cell that it blames must be one that
 # the ECO added. Each proof writes its report whether it passes or not, and the judge reads both.
 ECO_PROOF = $(PYTHON) scripts/eco_proof.py
-ECO_PROOF_DIR = $(BUILD)/eqcheck_final
+ECO_PROOF_DIR = $(BUILD)/proof_final
 .PHONY: eco-equivalence eco-proof
 eco-proof:
 	-$(call EQUIV_RUN,$(FINAL).v) > $(EQUIV_DIR).log 2>&1
