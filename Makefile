@@ -447,6 +447,26 @@ eco-equivalence: finish
 	$(ECO_PROOF) --equal $(ECO_PROOF_DIR)/report.json --differs $(ECO_PROOF_DIR)_base/report.json \
 	    --changes $(BUILD)/window_eco_changes.txt --report $(BUILD)/checks/eco_proof.txt
 
+# RELEASE VIEWS
+# Chip integration only swaps the views of a release when its abstract and pins stay as they
+# were. The base layout's abstract is written as the views write it, and the abstract, the pin
+# table and the DEF's pin shapes must equal those of the final layout.
+RELEASE_COMPARE_DIR = $(BUILD)/release_compare
+.PHONY: release-compare
+release-compare: views
+	@mkdir -p $(RELEASE_COMPARE_DIR)
+	$(PYTHON) scripts/abstract_lef.py --lef $(BASE_BUILD)/views/$(DESIGN).raw.lef --def $(BASE_BUILD)/final.def \
+	    --settings $(FLOW_DIR)/settings.tcl --platform $(PLATFORM_DIR) -o $(RELEASE_COMPARE_DIR)/base.lef
+	$(PYTHON) scripts/pin_table.py $(BASE_BUILD)/final.def > $(RELEASE_COMPARE_DIR)/base_pins.rst
+	$(PYTHON) scripts/pin_table.py $(FINAL).def > $(RELEASE_COMPARE_DIR)/final_pins.rst
+	sed -n '/^PINS /,/^END PINS/p' $(BASE_BUILD)/final.def > $(RELEASE_COMPARE_DIR)/base_pins.def
+	sed -n '/^PINS /,/^END PINS/p' $(FINAL).def > $(RELEASE_COMPARE_DIR)/final_pins.def
+	test -s $(RELEASE_COMPARE_DIR)/base_pins.def
+	diff $(RELEASE_COMPARE_DIR)/base.lef $(VIEWS)/$(DESIGN).lef
+	diff $(RELEASE_COMPARE_DIR)/base_pins.rst $(RELEASE_COMPARE_DIR)/final_pins.rst
+	diff $(RELEASE_COMPARE_DIR)/base_pins.def $(RELEASE_COMPARE_DIR)/final_pins.def
+	@echo "release-compare: the abstract and the pin table are those of the base layout"
+
 # MANUFACTURABILITY
 # One report from the routed database: the reserved M7 tracks, the padding and the clock trunks.
 manufacturability: finish
