@@ -2192,7 +2192,53 @@ module tonsberg_sch_tb;
     if (dispatch_at_first_ready < 3 || reloads_after_reset < 3) begin
       fail("core_reset: too few dispatches at the first disp_ready or writebacks in the first cycle after reset");
     end
+    capture_at_reset_end();
     final_capture();
+  endtask
+
+  // A capture held by a core reset that ends two to three clk cycles before the third ring edge
+  // after the capture. The core can still answer before that edge, so the snapshot must be
+  // loaded within the five ring cycles and come out with the shift at the sixth edge.
+  task automatic capture_at_reset_end();
+    logic [RING_BITS-1:0] data;
+    real ring_period;
+    real third_edge;
+    real request_edge;
+    real margin;
+    int reset_cycles;
+    quiesce();
+    ring_sync();
+    ring_period = $realtime;
+    ring_sync();
+    ring_period = $realtime - ring_period;
+    ring_capture = 1'b1;
+    ring_capture_cycle = cycle;
+    third_edge = $realtime + 3.5 * ring_period;
+
+    // The reset request is taken at the next rising edge of clk, and the core answers at the end
+    // of the second cycle after the reset.
+    @(negedge clk);
+    request_edge = $realtime + period_ns / 2.0;
+    reset_cycles = int'($floor((third_edge - request_edge) / period_ns)) - 2;
+    margin = third_edge - request_edge - real'(reset_cycles + 2) * period_ns;
+    reset_request = reset_cycles;
+    ring_edges(1);
+    ring_capture = 1'b0;
+    ring_edges(5);
+    ring_shift_all('0, data);
+    expected_config = CONFIG_RESET;
+    $display("capture at the end of a core reset: %0d reset cycles, the answer due %0.3f ns before the third ring edge",
+             reset_cycles, margin);
+    if (margin < 0.01 || margin > period_ns - 0.01) begin
+      fail($sformatf("capture at the end of a core reset: the third ring edge lies %0.3f ns from a clk edge, too close to place the case",
+                     margin));
+    end
+    if (data[15:0] !== CONFIG_RESET) begin
+      fail($sformatf("capture at the end of a core reset: %h read from the ring, the snapshot was not loaded within five ring cycles",
+                     data[15:0]));
+    end
+    check_snapshot(data, ring_capture_cycle, "capture at the end of a core reset", reset_end_cycle);
+    ring_data = data;
   endtask
 
   task automatic test_ring_reset();
@@ -2562,6 +2608,57 @@ module tonsberg_sch_tb;
     final_capture();
   endtask
 
+  // Eight lane-5 readers of a late load (r22) wait in the window while the hinted readers of
+  // eight late roots are cancelled. A chain of latency 15 that is held beyond the maximum lead
+  // (8) keeps every replay from being placed, so the replay queue comes close to full. The
+  // readers read their bank, so the load's writeback must still wake them in the W + 5 order.
+  task automatic test_queue_full_wake();
+    int load;
+    int pc;
+    idle_core_reset();
+    fresh_registers(MIX_SCRIPT);
+    ring_write(config_word(1'b1, 3, 8, 0));
+    script_clear();
+    script_group();
+    load = script_op(4, NONE, 22, 4, 1, 40, 500, 0);
+    for (int i = 0; i < 8; i++) begin
+      int reader;
+      script_group();
+      reader = script_op(22, NONE, NONE, 5, 1, 0, 501 + i, 8 + i);
+      script_timing(reader, TIMING_WRITEBACK, load, 5 + i);
+    end
+
+    // roots r8..r15 on lanes 0 to 3, each with hinted readers on lanes 0 to 2
+    for (int root = 0; root < 8; root++) begin
+      if (root % SLOTS == 0) begin
+        script_group();
+      end
+      void'(script_op(0, NONE, 8 + root, root % SLOTS, 2 + root, 200, 510 + root, 20));
+    end
+    pc = 520;
+    for (int root = 0; root < 8; root++) begin
+      script_group();
+      for (int lane = 0; lane < 3; lane++) begin
+        void'(script_op(8 + root, NONE, NONE, lane, 1, 0, pc, 20));
+        pc++;
+      end
+    end
+
+    // chain r16..r19, one group
+    script_group();
+    for (int link = 0; link < SLOTS; link++) begin
+      void'(script_op(link == 0 ? 1 : 15 + link, NONE, 16 + link, 1 + link % 3, 15, 0, 550 + link, 20));
+    end
+    run_script();
+    final_capture();
+    $display("queue_full_wake: %0d micro-ops, %0d bypass replays, %0d evictions",
+             script_count, ring_data[63:48], ring_data[95:80]);
+    if (ring_data[63:48] != 24) begin
+      fail($sformatf("queue_full_wake: %0d bypass replays, expected 24, one for each hinted reader of a late root",
+                     ring_data[63:48]));
+    end
+  endtask
+
   // A check record: the ring counters against the program's own counts since the last check.
   task automatic file_check(input string name, input logic [255:0] word);
     logic [RING_BITS-1:0] data;
@@ -2927,6 +3024,7 @@ module tonsberg_sch_tb;
       "producer_distance": begin
         test_from_file(test_name);
         test_age_wrap();
+        test_queue_full_wake();
       end
       "same_base": begin
         test_group_collision();
