@@ -12,3 +12,10 @@ proc route_on_layers {layers nets} {
 proc change_netlist {netlist extract_args setup_margin} {
     update_layout -extract_args $extract_args -setup_margin $setup_margin $netlist
 }
+
+# The router's own repair of a routed design: it repairs timing and limits on extracted
+# parasitics, routes and extracts again, and undoes a round that made things worse. With the
+# base meeting its margins, only the paths through changed logic are worked on.
+proc repair_routed {extract_args route_args setup_margin} {
+    repair_routed_timing -extract_args $extract_args -route_args $route_args -setup_margin $setup_margin
+}
