@@ -124,6 +124,6 @@ The plan was reviewed before any design work, with only the requirements and the
    * - R19
      - The window refuses a line for 16 cycles with nothing selected and is armed, so it evicts its youngest waiting entry each cycle until the line fits. While armed, no waiting entry may be selected. C, a bank consumer whose source is written back in W during that time, is the oldest ready micro-op of its lane and still issues only once the line fits, up to 9 cycles after ``W + 5``. If C is also the youngest waiting entry, it is evicted in the cycle it wakes, placed again from the replay queue and issues 30 to 36 cycles late.
      - serious
-     - Waiting entries stay selectable while the window is armed. Eviction takes the youngest waiting entry that was not ready in the last cycle, from the registered readiness, and it pauses for a cycle in which that entry is woken. An evicted entry therefore cannot request and is never in flight as well. The replay queue keeps its bound, because a lane still selects only while ``replay_free`` covers every selection in flight plus one eviction.
+     - Waiting entries stay selectable while the window is armed. Eviction pauses in a cycle in which the youngest waiting entry is ready, which leaves that entry to the select, so an evicted entry cannot request and is never in flight as well. The youngest entry and the evicted slot are found as before, so the change stays off the eviction's data path. The replay queue keeps its bound, because a lane still selects only while ``replay_free`` covers every selection in flight plus one eviction.
      - testbench ``test=deadlock``, step ``evict_wake`` (C as the oldest entry, then as the youngest waiting one, woken from two cycles before the first eviction to eleven after, 19 consumers timed against ``W + 5``), and the RTL assertions on selection and eviction
      - fixed in release 1.1: 13 of 19 consumers late on release 1.0, all 19 on time after the fix, every operand correct in both (run r16)

@@ -276,7 +276,7 @@ Issue window, eviction and replay
 
 A window entry holds the slot, its claimed read cycle (its age), one ready bit per source and a state (waiting, pre-read done, in flight). A bank source is ready when the scoreboard shows its register written, and a bypass source is taken as ready and checked at XBR. The scoreboard and the wakeup both take the six registered writeback tags of stage 1. Each cycle, one select per lane picks that lane's ready entry with the earliest read cycle, so up to six micro-ops issue. The scoreboard resets to all written.
 
-When the active line has not fitted and nothing has issued for 16 cycles, the window evicts its youngest waiting entries that are not ready into the replay queue until the line fits. Ready entries stay selectable meanwhile, so a micro-op woken during eviction issues on time (R19 of the design review). The trigger must not wait for a full window, because a line can need more entries than are free while the window is not full. A replayed producer can sit behind its own consumers, and eviction breaks that deadlock. The paper breaks its store-set deadlocks with the same kind of no-issue timer (section 5.4).
+When the active line has not fitted and nothing has issued for 16 cycles, the window evicts its youngest waiting entries into the replay queue until the line fits. Ready entries stay selectable meanwhile, and eviction pauses while the youngest waiting entry is ready, so a micro-op woken during eviction issues on time (R19 of the design review). The trigger must not wait for a full window, because a line can need more entries than are free while the window is not full. A replayed producer can sit behind its own consumers, and eviction breaks that deadlock. The paper breaks its store-set deadlocks with the same kind of no-issue timer (section 5.4).
 
 Replays are placed ahead of new groups, so dispatch stalls while the replay queue is not empty. Select stops for a lane when the queue could not take every micro-op in flight. The predictor takes one update per cycle, chosen among that cycle's bypass outcomes (a hit, a miss, or a bank source that a stage could have served). Its index is read back from the PC-hash table by reorder index.
 

@@ -421,23 +421,19 @@ module iw_window
 
   // EVICTION
   // After 16 cycles with the line refused and no selection in PRT, the youngest
-  // waiting entry that was not ready leaves each cycle until the line fits. Ready
-  // entries stay selectable while armed, so a micro-op woken during eviction issues
-  // on time. The choice reads the registered readiness to keep the wakeup off the
-  // evicted slot's path. An entry woken in this cycle stops the eviction for the
-  // cycle instead, so an evicted entry cannot request and is never in flight as well.
-  logic [WINDOW-1:0] victim;
+  // waiting entry leaves each cycle until the line fits. Waiting entries stay
+  // selectable while armed, so a micro-op woken during eviction issues on time. The
+  // eviction pauses in a cycle in which the youngest waiting entry is ready, which
+  // leaves it to the select, so an evicted entry is never in flight as well.
   logic [WINDOW-1:0] youngest;
   logic [WINDOW-1:0] evict;
 
-  assign victim = waiting & ~(entry_ready_a & entry_ready_b);
-
   always_comb begin
     for (int e = 0; e < WINDOW; e++) begin
-      youngest[e] = victim[e];
+      youngest[e] = waiting[e];
       for (int j = 0; j < WINDOW; j++) begin
         if (j != e) begin
-          youngest[e] = youngest[e] & ~(victim[j] & older(e, j));
+          youngest[e] = youngest[e] & ~(waiting[j] & older(e, j));
         end
       end
     end
@@ -457,7 +453,7 @@ module iw_window
   end
 
   assign armed = stall_count == 5'(STALL_LIMIT);
-  assign evict_valid = armed & drain_valid & (5'(refused_count) > free_total) & (|victim)
+  assign evict_valid = armed & drain_valid & (5'(refused_count) > free_total) & (|waiting)
                      & ~(|(youngest & ready_a_now & ready_b_now))
                      & (6'(demand) < replay_free) & ~flush & ~reset;
   assign evict = {WINDOW{evict_valid}} & youngest;
