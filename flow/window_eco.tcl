@@ -11,7 +11,16 @@ foreach flavour $repair_flavours_after_tree {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 read_sdc -mode shift $shift_sdc
 define_mode_scenes shift
+
+# ROUTING RULES
+# The global router sees the layers as the route stage did, with the trunks on their own
+# layers and the same capacity held back for detailed routing.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_trunk_layers
+set trunks [lmap net [clock_trunk_nets $block $clock_ports] {$net getName}]
+route_on_layers $clock_trunk_layers [get_nets $trunks]
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # BASE
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults -for_timing
@@ -34,6 +43,7 @@ foreach net [$block getNets] {
 # move the cells of the paths through the new logic, and buffered them instead (run r17).
 # Legalization therefore moves a few base cells next to the new ones, and the record counts
 # them.
+keep_port_buffers
 change_netlist [from_env ECO_NETLIST $build_dir/eco_netlist.v] \
     "-ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults" $setup_margin
 check_placement -verbose
@@ -49,6 +59,12 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $unrouted] nets to route"
 detailed_route -output_drc $build_dir/window_eco_drc.rpt -droute_time_limit $detailed_route_time_limit -verbose 1
+
+# REPAIR ON THE ROUTED WIRES
+# The global routes underestimated the new nets, so the paths through the new logic are
+# repaired again on extracted wires, and what that changes is routed again.
+repair_routed "-ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults" \
+    "-output_drc $build_dir/window_eco_drc.rpt -droute_time_limit $detailed_route_time_limit" $setup_margin
 filler_placement $filler_masters
 global_connect
 write_stage 10_window_eco
@@ -102,12 +118,12 @@ foreach name $unrouted {
     }
 }
 puts "ECO: [llength $added] cells added, $removed removed, $resized resized, $moved moved"
-puts [format "ECO: base cells moved by at most %.2f um" [expr {$farthest / double([$block getDefUnits])}]]
+puts [format "ECO: base cells moved by at most %.2f um" [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
 puts "ECO: $rerouted base nets routed again, $fresh new nets routed"
 if {[llength $added]} {
     set xs [lmap inst $added {lindex [$inst getLocation] 0}]
     set ys [lmap inst $added {lindex [$inst getLocation] 1}]
-    set dbu [$block getDefUnits]
+    set dbu [$block getDbUnitsPerMicron]
     puts [format "ECO: new cells within x %.1f to %.1f um, y %.1f to %.1f um" \
         [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] \
         [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]]
