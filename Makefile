@@ -438,7 +438,7 @@ ECO_PROOF = $(PYTHON) scripts/eco_proof.py
 ECO_PROOF_DIR = $(BUILD)/proof_final
 .PHONY: eco-equivalence eco-proof
 eco-proof:
-	-$(call EQUIV_RUN,$(FINAL).v) > $(EQUIV_DIR).log 2>&1
+	-( $(call EQUIV_RUN,$(FINAL).v) ) > $(EQUIV_DIR).log 2>&1
 eco-equivalence: finish
 	@mkdir -p $(BUILD)/checks
 	@$(SUBMAKE) --no-print-directory eco-proof EQUIV_DIR=$(ECO_PROOF_DIR)
@@ -466,6 +466,10 @@ release-compare: views
 	diff $(RELEASE_COMPARE_DIR)/base_pins.rst $(RELEASE_COMPARE_DIR)/final_pins.rst
 	diff $(RELEASE_COMPARE_DIR)/base_pins.def $(RELEASE_COMPARE_DIR)/final_pins.def
 	@echo "release-compare: the abstract and the pin table are those of the base layout"
+	@sed '0,/^  PIN /s/^  PIN /  PIN moved_/' $(VIEWS)/$(DESIGN).lef > $(RELEASE_COMPARE_DIR)/renamed.lef
+	@if diff -q $(RELEASE_COMPARE_DIR)/base.lef $(RELEASE_COMPARE_DIR)/renamed.lef > /dev/null; then \
+	    echo "release-compare: MISSED, an abstract with a renamed pin compares equal"; exit 1; \
+	else echo "release-compare: caught an abstract with a renamed pin"; fi
 
 # MANUFACTURABILITY
 # One report from the routed database: the reserved M7 tracks, the padding and the clock trunks.
