@@ -82,6 +82,28 @@ EQUIV_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
          echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml \
     && cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
 
+# Two netlists with the same registers, compared register by register: $(1) the golden, $(2) the
+# candidate. The search lists every compare point that differs, rather than stopping at the first.
+EQUIV_POINTS_RUN = rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in \
+    && $(PYTHON) scripts/remove_port.py --port scan_out $(1) $(EQUIV_DIR)/in/golden.v \
+    && $(PYTHON) scripts/remove_port.py --port scan_out $(2) $(EQUIV_DIR)/in/net.v \
+    && { echo "input_paths:"; \
+         echo "  - ['in/golden.v']"; \
+         echo "  - ['in/net.v']"; \
+         echo "verilog_design1_top: '$(DESIGN)'"; \
+         echo "verilog_design2_top: '$(DESIGN)'"; \
+         echo "liberty_files: [$(call quoted_list,$(LAYOUT_LIB_FILES))]"; \
+         echo "registers: paired"; \
+         echo "search: points"; \
+         echo "clock: [$(call quoted_list,$(CLOCK_PORTS))]"; \
+         echo "control_rule: off"; \
+         echo "constants: {scan_en: 0}"; \
+         echo "threads: $(THREADS)"; \
+         echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+         echo "report_json: report.json"; \
+         echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml \
+    && cd $$(realpath $(EQUIV_DIR)) && eqcheck --config job.yaml
+
 comma := ,
 quoted_list = $(subst $(eval) ,$(comma) ,$(foreach word,$(1),'$(word)'))
 
