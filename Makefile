@@ -213,12 +213,15 @@ negative: place
 	    --expect "illegal_macros [1-9]" --expect "unconnected_supplies [1-9]" \
 	    -- $(CHECK_FLOW) --audit $(NEGATIVE)/audit_func.txt --logs $(NEGATIVE)/audit_func.log || missed=1; \
 	BUILD_DIR=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) bash scripts/check_floorplan_cases.sh || missed=1; \
-	$(EXPECT) --expect "blamed cell _126483_ .* is not one that the ECO added" \
-	    -- $(ECO_PROOF) --equal tests/cases/eco/equal.json --differs tests/cases/eco/base_cell.json \
-	    --changes tests/cases/eco/changes.txt --report $(NEGATIVE)/eco_proof_base_cell.txt || missed=1; \
+	$(EXPECT) --expect "u_lc.group_bound.* differs outside the changed logic" \
+	    -- $(ECO_PROOF) --equal tests/cases/eco/equal.json --differs tests/cases/eco/base_rtl.json \
+	    --points tests/cases/eco/points_outside.json --changed $(ECO_CHANGED) \
+	    --report $(NEGATIVE)/eco_proof_outside.txt || missed=1; \
 	$(EXPECT) --expect "current RTL: the proof ended INCONCLUSIVE" --expect "released RTL: the proof ended EQUIVALENT" \
+	    --expect "netlists: no list of differing points" \
 	    -- $(ECO_PROOF) --equal tests/cases/eco/undecided.json --differs tests/cases/eco/equal.json \
-	    --changes tests/cases/eco/changes.txt --report $(NEGATIVE)/eco_proof_undecided.txt || missed=1; \
+	    --points tests/cases/eco/undecided.json --changed $(ECO_CHANGED) \
+	    --report $(NEGATIVE)/eco_proof_undecided.txt || missed=1; \
 	exit $$missed
 
 # CI
@@ -431,21 +434,29 @@ handoff-negative: $(HANDOFF_STAGE)
 	exit $$missed
 
 # ECO PROOFS
-# The final netlist is proved equal to the current RTL, set up as the flow's own proof. Against
-# the RTL of release 1.0 the same proof must fail, and the cell that it blames must be one that
-# the ECO added. Each proof writes its report whether it passes or not, and the judge reads both.
+# The final netlist is proved equal to the current RTL, set up as the flow's own proof, and the
+# same proof against the RTL of release 1.0 must fail. That proof stops at its first witness,
+# which shows where a difference is seen, not where it comes from. So the final netlist is also
+# compared with the base netlist register by register, and every compare point that differs
+# must be one that the changed logic reaches: the window's own registers, the replay queue that
+# the eviction writes, the ring's eviction event and the dispatch stall that the queue drives.
+# Each proof writes its report whether it passes or not, and the judge reads all three.
 ECO_PROOF = $(PYTHON) scripts/eco_proof.py
 ECO_PROOF_DIR = $(BUILD)/proof_final
-.PHONY: eco-equivalence eco-proof
+ECO_CHANGED := u_iw.* u_ba.u_replay.* u_cr.evict_registered* u_lc.disp_ready*
+.PHONY: eco-equivalence eco-proof eco-points
 eco-proof:
 	-( $(call EQUIV_RUN,$(FINAL).v) ) > $(EQUIV_DIR).log 2>&1
+eco-points:
+	-( $(call EQUIV_POINTS_RUN,$(BASE_BUILD)/final.v,$(FINAL).v) ) > $(EQUIV_DIR).log 2>&1
 eco-equivalence: finish
 	@mkdir -p $(BUILD)/checks
 	@$(SUBMAKE) --no-print-directory eco-proof EQUIV_DIR=$(ECO_PROOF_DIR)
 	@$(SUBMAKE) --no-print-directory eco-proof EQUIV_DIR=$(ECO_PROOF_DIR)_base \
 	    "RTL_FILES=$(BASE_RTL_FILES)" EQUIV_HINTS=$(BASE_BUILD)/synth_stages
+	@$(SUBMAKE) --no-print-directory eco-points EQUIV_DIR=$(ECO_PROOF_DIR)_points
 	$(ECO_PROOF) --equal $(ECO_PROOF_DIR)/report.json --differs $(ECO_PROOF_DIR)_base/report.json \
-	    --changes $(BUILD)/window_eco_changes.txt --report $(BUILD)/checks/eco_proof.txt
+	    --points $(ECO_PROOF_DIR)_points/report.json --changed $(ECO_CHANGED) --report $(BUILD)/checks/eco_proof.txt
 
 # RELEASE VIEWS
 # Chip integration only swaps the views of a release when its abstract and pins stay as they

@@ -1,16 +1,17 @@
 #!/usr/bin/env python3
-"""Judges the two proofs of an ECO netlist.
+"""Judges the proofs of an ECO netlist.
 
-The proof against the current RTL must pass. The proof against the released RTL must find a
-difference, and the cell that it blames for it must be one that the ECO added.
+The proof against the current RTL must pass, and the same proof against the released RTL must
+find a difference. The register-by-register comparison with the released netlist must list its
+differing compare points, all of them in the changed logic, with none left undecided.
 """
 import argparse
+import collections
+import fnmatch
 import json
 import re
 import sys
 from pathlib import Path
-
-SUSPECT = re.compile(r"suspect cell (\S+) \((\S+)\)")
 
 
 def load(path, role, problems):
@@ -23,36 +24,22 @@ def load(path, role, problems):
     return None
 
 
-def read_changes(path, problems):
-    added = set()
-    try:
-        lines = Path(path).read_text().splitlines()
-    except FileNotFoundError:
-        problems.append(f"no list of changed cells at {path}")
-        return added
-    for number, line in enumerate(lines, 1):
-        fields = line.split()
-        if not fields or fields[0] not in ("added", "removed", "resized", "moved"):
-            problems.append(f"{path}:{number}: unparsed line '{line}'")
-        elif fields[0] == "added":
-            added.add(fields[1])
-    if not added:
-        problems.append(f"{path} lists no added cell")
-    return added
+def point_name(entry):
+    name = entry.split(" ", 1)[1] if " " in entry else entry
+    return re.sub(r":\w+$", "", name)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--equal", required=True, help="report of the proof against the current RTL")
-    parser.add_argument("--differs", required=True, help="report of the proof against the released RTL")
-    parser.add_argument("--changes", required=True, help="the ECO's list of changed cells")
+    parser.add_argument("--equal", required=True, help="the proof against the current RTL")
+    parser.add_argument("--differs", required=True, help="the same proof against the released RTL")
+    parser.add_argument("--points", required=True, help="the comparison with the released netlist")
+    parser.add_argument("--changed", nargs="+", required=True, help="patterns of the points that the change reaches")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     problems = []
     lines = []
-    added = read_changes(args.changes, problems)
-    lines.append(f"{len(added)} cells added by the ECO")
 
     equal = load(args.equal, "current RTL", problems)
     if equal is not None:
@@ -64,24 +51,38 @@ def main():
     differs = load(args.differs, "released RTL", problems)
     if differs is not None:
         verdict = differs.get("verdict")
-        why = differs.get("why", "")
         entries = (differs.get("comparison") or {}).get("differences") or []
-        lines.append(f"released RTL: {verdict}, exit {differs.get('exit_code')}: {why}")
-        for entry in entries:
-            if isinstance(entry, dict):
-                lines.append(f"  difference at {entry.get('golden')}, frame {entry.get('frames')}")
-        if verdict != "NOT-EQUIVALENT" or differs.get("exit_code") != 1:
+        lines.append(f"released RTL: {verdict}, exit {differs.get('exit_code')}: {differs.get('why', '')}")
+        if verdict != "NOT-EQUIVALENT" or differs.get("exit_code") != 1 or not entries:
             problems.append(f"released RTL: the proof ended {verdict}, with no difference shown")
-        elif not entries:
-            problems.append("released RTL: the report lists no difference")
+
+    points = load(args.points, "netlists", problems)
+    if points is not None:
+        reasons = [reason for reason in points.get("reasons") or [] if reason.get("code") == "points-left"]
+        if not reasons:
+            problems.append(f"netlists: no list of differing points (the comparison ended {points.get('verdict')})")
         else:
-            match = SUSPECT.search(why)
-            if not match:
-                problems.append("released RTL: the report blames no cell, so the difference cannot be placed")
-            elif match.group(1) not in added:
-                problems.append(f"released RTL: the blamed cell {match.group(1)} ({match.group(2)}) is not one that the ECO added")
-            else:
-                lines.append(f"  the blamed cell {match.group(1)} ({match.group(2)}) was added by the ECO")
+            objects = reasons[0].get("objects") or []
+            detail = reasons[0].get("detail", "")
+            lines.append(f"released netlist: {detail}")
+            if len(objects) != reasons[0].get("objects_count"):
+                problems.append(f"netlists: {len(objects)} points listed of {reasons[0].get('objects_count')}")
+            undecided = re.search(r"(\d+) are not decided", detail)
+            if not undecided or undecided.group(1) != "0":
+                problems.append(f"netlists: points left undecided or not counted: {detail}")
+            groups = collections.Counter()
+            for entry in objects:
+                name = point_name(entry)
+                if not entry.startswith("differs "):
+                    problems.append(f"netlists: {entry} is not a difference")
+                    continue
+                pattern = next((item for item in args.changed if fnmatch.fnmatchcase(name, item)), None)
+                if pattern is None:
+                    problems.append(f"netlists: {name} differs outside the changed logic")
+                else:
+                    groups[re.sub(r"\[\d+\]", "[]", name.split("$")[0])] += 1
+            for group, count in sorted(groups.items()):
+                lines.append(f"  {count:5d}  {group}")
 
     verdict = "FAIL" if problems else "PASS"
     text = "\n".join([f"CHECK eco-proof {verdict}"] + lines + [f"problem: {item}" for item in problems]) + "\n"
