@@ -241,7 +241,7 @@ ci:
 	test $$failed -eq 0
 
 # ROUTING AND HAND-OFF
-.PHONY: $(addprefix stage-,$(ROUTE_STAGES)) route finish views manufacturability manufacturability-negative picture-routed picture-placed
+.PHONY: $(addprefix stage-,$(ROUTE_STAGES)) route finish views manufacturability manufacturability-negative picture-routed picture-placed picture-eco
 route: stage-$(lastword $(ROUTE_STAGES))
 
 # FUNCTIONAL ECO
@@ -497,6 +497,11 @@ manufacturability-negative: finish
 
 picture-routed: finish
 	$(call PICTURE_RUN,$(FLOW_DIR)/picture_routed.tcl,$(FINAL).def,$(BUILD)/layout_routed.png)
+
+# Where the ECO changed the layout: each added, resized or moved cell as a dot.
+picture-eco: finish
+	$(PYTHON) scripts/eco_picture.py --def $(FINAL).def --changes $(BUILD)/window_eco_changes.txt \
+	    -o $(BUILD)/layout_eco.png
 
 # The floorplan as placed: macros, pin groups by edge and the crossbar band.
 picture-placed: place
