@@ -165,4 +165,24 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - not read
      - 0
      - as r14
-     - SIGNOFF PASS, 29 groups, record within 2%; release 1.0
+     - SIGNOFF PASS, 29 groups, record within 2%; release 1.0 is commit 9335633 with the database of commit c287e19
+   * - r16
+     - d919b35, 558ac0c
+     - testbench, step ``evict_wake`` on release 1.0 and on the fixed window
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - R19: 13 of 19 consumers late on 1.0, 19 of 19 in ``W + 5`` after the fix
+   * - r17
+     - 80481a9 to a81f356
+     - the ECO stage on the routed database of release 1.0, six trials
+     - +12.8 (flow, last trial)
+     - 0
+     - +8.5 (flow)
+     - n/a
+     - 0 router markers (last trial)
+     - n/a
+     - the eviction's choice stays as released, so the netlist change is 376 cells rather than 1,010; the router's update with a post-route repair

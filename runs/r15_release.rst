@@ -9,4 +9,4 @@ The release run read the layout of run r14 (``build/`` of commit c287e19) in a c
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS tonsberg_sch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Every group passed, and the record check found all 23 compared figures within 2% of run r14's. Release 1.0 is tagged v1.0 on the commit that records this run. The layout, its views and their figures are those of run r14. The hand-off netlist of that database still holds the fillers and taps that commit b87a173 leaves out, and no whole run has yet been made with that change.
+Every group passed, and the record check found all 23 compared figures within 2% of run r14's. Release 1.0 is commit 9335633, the commit that records this run, with the database of commit c287e19. The layout, its views and their figures are those of run r14. The hand-off netlist of that database still holds the fillers and taps that commit b87a173 leaves out, and no whole run has yet been made with that change.
