@@ -186,3 +186,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - 0 router markers (last trial)
      - n/a
      - the eviction's choice stays as released, so the netlist change is 376 cells rather than 1,010; the router's update with a post-route repair
+   * - r18
+     - a81f356
+     - base layout of release 1.0 and the window ECO, from a clean checkout; whole sign-off
+     - +27.1 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - not read
+     - 0
+     - 15,134 cells, 54.3% of the die
+     - SIGNOFF PASS, 29 groups, frozen among them; every own check passes; release 1.1

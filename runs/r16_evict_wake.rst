@@ -1,5 +1,5 @@
 r16: a consumer woken while the window evicts
-============================================
+=============================================
 
 Release 1.0 listed a weakness found by reading the window: while the window is armed to evict, no waiting entry is selected, so a bank consumer woken in that time would issue after ``W + 5``. We wrote the case first and ran it on the RTL as released (commit d919b35), then on the fixed window (commits 310eee1 and 558ac0c). Both runs are the bench's ``test=deadlock`` in the simulator, and the sign-off's bench on the fixed RTL.
 

@@ -1,5 +1,5 @@
 r17: the window fix as a functional ECO on the routed layout of release 1.0
-=========================================================================
+===========================================================================
 
 We worked out the ECO stage on the routed database of run r14 (``9_eco.odb``), which ``make base`` rebuilds byte for byte: its ``final.def`` and every stage's DEF up to it were compared with run r14's and were the same. Each trial below is one session of the ECO stage with seven threads, with the figures that its log gave on the flow's own extraction. These figures are not the sign-off's: on the base the flow reads +57.9 ps setup and +9.0 ps hold where the sign-off read +71.9 and +3.5.
 
