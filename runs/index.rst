@@ -196,3 +196,13 @@ One row per run that decided something. Timing is at SS in mode ``func`` with 5%
      - 0
      - 15,134 cells, 54.3% of the die
      - SIGNOFF PASS, 29 groups, frozen among them; every own check passes; release 1.1
+   * - r19
+     - 616c05d
+     - release run of the sign-off on the database of run r18
+     - +27.1 (sign-off)
+     - 0
+     - +3.4 (sign-off, FF)
+     - not read
+     - 0
+     - as r18
+     - SIGNOFF PASS tonsberg_sch: 30 passed, record within 2%; release 1.1 is commit 616c05d with the database of commit a81f356
